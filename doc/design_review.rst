@@ -171,13 +171,13 @@ the interface specification. No requirement was eased.
        The eight tiles draw their current through the top's mesh, so the
        top's drop would be judged too low.
      - minor
-     - The sign-off command adds each hardened block's own run's power to
-       every copy by default, and we rely on that with no override for the
-       tile. The tile's power comes from the top's workload. A check that
-       the total current in the top's report equals the sum of the top, the
-       SRAMs and eight tiles is not built yet.
-     - IR check of mlp_tile and mlp_top and ``scripts/ir_sum.py``. Not run
-       yet, since neither level has a final database from the current RTL.
+     - The sign-off command counts every copy of a hardened block with the
+       power of that block's own run, which for the tile is the tile bench's
+       workload. ``scripts/current_sum.py`` checks that the top's total
+       equals the top's own cells, the fifteen SRAMs and eight times the
+       tile's power.
+     - IR check of mlp_tile and mlp_top, ``scripts/current_sum.py`` and
+       ``scripts/ir_sum.py``.
    * - S2
      - Configuration for the next job, written while the last passes of a job
        are still in the pipeline, changes the precision, shift or bias under

@@ -83,3 +83,10 @@ scheme = "synchroniser"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken in by a two-flop synchronizer on its own clock"
+
+# The four-state reset check of the top's RTL must see a control output
+# that loses its reset.
+[[fault]]
+patch = "tests/faults/result_valid_without_reset.patch"
+command = "scripts/reset_x_check.sh"
+says = "XCHECK FAIL"
