@@ -66,6 +66,7 @@
       "+test=backpressure",
       "+test=fill",
       "+test=core_reset",
+      "+test=reset_pulse",
       "+test=axi_reset",
       "+test=axi_errors",
       "+test=random +seed=7"

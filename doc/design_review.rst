@@ -262,9 +262,10 @@ R16 and R17 are the faults that were found. Both are fixed, R16 in the specifica
        of four ``clk`` cycles (three for the synchronizer and the port close,
        one for the sampling uncertainty in silicon) and say that beats taken
        while ``rst_n`` is low belong to the cut packet.
-     - ``tb/mlp_top_tb.sv``, run ``test=core_reset``, with pulses longer
-       than the minimum. A pulse of exactly four cycles during a packet is
-       not tested yet.
+     - ``tb/mlp_top_tb.sv``, runs ``test=core_reset`` (pulses longer than
+       the minimum) and ``test=reset_pulse`` (pulses of exactly four cycles
+       during a job, with fill and result traffic, cutting packets after 0
+       to 3 beats).
    * - R17
      - The lane register only copies the registered product
        (``lane <= total_q`` in ``fracturable_multiplier``). The adder tree

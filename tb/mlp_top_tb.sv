@@ -1950,6 +1950,191 @@ module mlp_top_tb;
       check_registers(1'b0, "write held across the core reset");
     endtask
 
+    // CORE RESET OF THE MINIMUM LENGTH (R16)
+    // Edge numbers are those of the pulse: rst_n is sampled low at low_edge (F) and high again at high_edge (E).
+    static task automatic watch_reset_pulse(input longint low_edge, input longint high_edge, input int aclk_parity);
+      longint n;
+      forever begin
+        @(posedge clk);
+        n = cycle;
+        if (n > high_edge + 8)
+          break;
+        if (n >= low_edge + 3 && n <= high_edge + 5 && fill_ready !== 1'b0)
+          fail($sformatf("fill_ready high at F + %0d of a four-cycle reset pulse", n - low_edge));
+        if (n == high_edge + 6 && fill_ready !== 1'b1)
+          fail("fill_ready still low at E + 6 after a four-cycle reset pulse");
+        if (n >= low_edge + 3 && result_valid !== 1'b0)
+          fail($sformatf("result_valid high at F + %0d of a four-cycle reset pulse", n - low_edge));
+
+        // a ready raised at aclk edge r is sampled at r + 2
+        if (int'(n % 2) == aclk_parity && n >= low_edge + 5 && n <= high_edge + 7 && (s_axi_arready !== 1'b0 || s_axi_awready !== 1'b0))
+          fail($sformatf("AXI4-Lite ready raised at F + %0d of a four-cycle reset pulse", n - 2 - low_edge));
+      end
+    endtask
+
+    static task automatic test_reset_pulse();
+      job_t job;
+      logic [127:0] beats [$];
+      logic [31:0] data;
+      logic [1:0] response;
+      bit responded;
+      int bank;
+      int cut_beats;
+      int cuts [4];
+      int aclk_parity;
+      longint low_edge;
+      longint high_edge;
+      longint ready_edge;
+      longint handshake_edge;
+      longint first_after;
+      random_image();
+      fill_image();
+      @(posedge aclk);
+      aclk_parity = int'(cycle % 2);
+      cuts = '{0, 0, 0, 0};
+
+      for (int trial = 0; trial < 8; trial++) begin
+        bank = trial % 6;
+
+        // sticky overflow flag of one tile
+        write_ok(STATUS, 32'h0000_FF00);
+        overflow_flags = '0;
+        for (int t = 0; t < 8; t++)
+          set_bias(t, (t == trial) ? 64'h7FFF_FFFF_FFFF_FF00 : 64'd0);
+        job = default_job();
+        job.weight_signed = 1'b0;
+        job.activation_signed = 1'b0;
+        job.bias_enable = 1'b1;
+        job.count1 = 8'd0;
+        run_job(job, "overflow before the reset pulse");
+        if (overflow_flags == 8'd0)
+          fail("no overflow flag set before the reset pulse");
+
+        // registers away from their reset values
+        job = '0;
+        job.precision = 2'($urandom % 3);
+        job.weight_signed = 1'($urandom);
+        job.activation_signed = 1'($urandom);
+        job.shift = 6'(1 + $urandom % 40);
+        job.bias_enable = 1'b1;
+        job.count0 = 8'd3;
+        job.count1 = 8'd23;
+        job.weight_base = 7'd3;
+        job.weight_stride0 = 7'd1;
+        job.weight_stride1 = 7'd4;
+        job.weight_stride2 = 7'd9;
+        job.activation_base = 7'(1 + $urandom % 127);
+        job.activation_stride0 = 7'd3;
+        job.activation_stride1 = 7'd5;
+        job.activation_stride2 = 7'd7;
+        job.vector_select = 8'(1 + $urandom % 255);
+        random_biases();
+        configure(job, 1'b0);
+        for (int b = 0; b < 8; b++)
+          set_fill_pointer(b, (b == bank) ? 7'd104 : 7'(11 + 13 * b));
+
+        // The job reads weight words 3 to 98, and the fill writes from word 104 until the reset and from word 0
+        // after it, so no read of the cut job meets a fill write.
+        ready_mode = (trial < 4) ? 0 : 1;
+        ready_percent = 50;
+        start_job(job, 0);
+        low_edge = job_start_edge + 22 + trial;
+        high_edge = low_edge + 4;
+        beats.delete();
+        for (int i = 0; i < 40; i++)
+          beats.push_back({$urandom, $urandom, $urandom, $urandom});
+        cut_beats = -1;
+        fork
+          begin
+            wait_drive(job_start_edge + 12);
+            fill_stream(bank, beats, 1'b1);
+          end
+          begin
+            wait_drive(low_edge);
+            rst_n = 1'b0;
+            fork
+              watch_reset_pulse(low_edge, high_edge, aclk_parity);
+              begin
+                wait_drive(low_edge + 1);
+                axi_read(STATUS, 1'b0, data, response, responded);
+                handshake_edge = read_edge;
+              end
+              begin
+                wait_drive(low_edge + 3);
+                cut_beats = beat_index;
+                wait_drive(high_edge);
+                rst_n = 1'b1;
+                model_core_reset();
+              end
+            join
+          end
+        join
+        ready_mode = 0;
+
+        // STATUS read presented during the pulse
+        ready_edge = high_edge + 6;
+        if (int'(ready_edge % 2) != aclk_parity)
+          ready_edge++;
+        if (!responded || response !== OKAY || data !== 32'd0)
+          fail($sformatf("STATUS read presented during the reset pulse returned 0x%08h, %b", data, response));
+        if (handshake_edge != ready_edge + 2)
+          fail($sformatf("STATUS read presented during the reset pulse handshaken at E + %0d, expected E + %0d",
+                         handshake_edge - high_edge, ready_edge + 2 - high_edge));
+
+        // fill beats
+        first_after = -1;
+        foreach (fill_accept_edges[i])
+          if (fill_accept_edges[i] > low_edge + 2 && first_after < 0)
+            first_after = fill_accept_edges[i];
+        if (first_after != high_edge + 6)
+          fail($sformatf("first fill beat after the reset pulse taken at E + %0d, expected E + 6", first_after - high_edge));
+
+        // cut packet and result stream
+        if (partial_beats.size() != cut_beats)
+          fail($sformatf("reset pulse left %0d beats of the cut packet, %0d were taken up to F + 2", partial_beats.size(), cut_beats));
+        for (int k = 0; k < partial_beats.size() && k < 4; k++)
+          if (received.size() >= expected.size() || partial_beats[k] !== expected[received.size()][128*k +: 128])
+            fail($sformatf("beat %0d of the packet cut by the reset pulse is wrong", k));
+        if (cut_beats >= 0 && cut_beats < 4)
+          cuts[cut_beats]++;
+        partial_beats.delete();
+        idle_cycles(40);
+        if (last_beat_edge > low_edge + 2)
+          fail($sformatf("result beat taken at F + %0d after the reset pulse", last_beat_edge - low_edge));
+        if (valid_rise_edge > low_edge + 2)
+          fail($sformatf("result_valid rose at F + %0d after the reset pulse", valid_rise_edge - low_edge));
+        $display("reset pulse trial %0d: F at START + %0d, packet cut after %0d beats, %0d packets before it, STATUS read at E + %0d",
+                 trial, low_edge - job_start_edge, cut_beats, received.size(), handshake_edge - high_edge);
+        check_packets(1'b1, $sformatf("packets before reset pulse trial %0d", trial));
+        check_registers(1'b0, $sformatf("registers after reset pulse trial %0d", trial));
+
+        // Full job over every word, both fill runs included. Precisions 0 and 2 use every operand bit and a small
+        // shift keeps the low bits, so a lost fill word cannot hide in the readout.
+        job = '0;
+        job.precision = ($urandom % 2) ? 2'd2 : 2'd0;
+        job.weight_signed = 1'($urandom);
+        job.activation_signed = 1'($urandom);
+        job.shift = 6'($urandom % 8);
+        job.bias_enable = 1'($urandom);
+        job.count0 = 8'd3;
+        job.count1 = 8'd31;
+        job.weight_stride0 = 7'd1;
+        job.weight_stride1 = 7'd4;
+        job.activation_base = 7'($urandom);
+        job.activation_stride0 = 7'd1;
+        job.activation_stride1 = 7'd4;
+        job.vector_select = 8'($urandom);
+        random_biases();
+        configure(job, 1'b1);
+        start_job(job, 0);
+        finish_job($sformatf("full job after reset pulse trial %0d", trial));
+      end
+
+      foreach (cuts[k])
+        if (cuts[k] == 0)
+          fail($sformatf("no reset pulse cut a packet after %0d beats", k));
+    endtask
+
     // AXI4-LITE RESET ALONE (R4 mirror)
     static task automatic test_axi_reset();
       job_t job;
@@ -2519,7 +2704,7 @@ module mlp_top_tb;
     Bench::model_core_reset();
     Bench::power_on();
     if (!(test_name inside {"workload", "precision", "config", "stall", "flush", "backpressure", "fill", "core_reset",
-                            "axi_reset", "axi_errors", "random"}))
+                            "reset_pulse", "axi_reset", "axi_errors", "random"}))
       Bench::fail($sformatf("unknown test %s", test_name));
     else begin
       test_go = 1'b1;
@@ -2547,6 +2732,8 @@ module mlp_top_tb;
   initial begin wait (test_go); if (test_name == "fill") begin Bench::test_fill(); test_done = 1'b1; end end
 
   initial begin wait (test_go); if (test_name == "core_reset") begin Bench::test_core_reset(); test_done = 1'b1; end end
+
+  initial begin wait (test_go); if (test_name == "reset_pulse") begin Bench::test_reset_pulse(); test_done = 1'b1; end end
 
   initial begin wait (test_go); if (test_name == "axi_reset") begin Bench::test_axi_reset(); test_done = 1'b1; end end
 
