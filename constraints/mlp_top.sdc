@@ -89,6 +89,26 @@ set_max_delay -ignore_clock_latency $clock_period -from [get_ports rst_n]
 # Same asynchronous input as above, so its hold check is removed.
 set_false_path -hold -from [get_ports rst_n]
 
+# AXI4-LITE REQUEST INTO CLK
+# The slave takes the request's payload when it raises the readies, one aclk
+# before it flips the request toggle, and holds it until the acknowledge.
+# control_regs reads the payload only while a request is pending, from the
+# first clk edge after the toggle's aclk edge, which is three clk periods
+# after the payload's launch. Assertions in axi_slave and control_regs check
+# in every bench run that the payload changes only in the idle state, equals
+# the bus at the handshake and has not moved when control_regs reads it.
+# The flow sets them from the clock tree on, because the scan swap at the
+# floorplan re-creates every flop and would leave them naming no cell.
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$mode ne "flow" || $tree_built} {
+  set request_payload [get_cells {u_axi_slave.request_write* u_axi_slave.request_address* u_axi_slave.request_data* u_axi_slave.request_strobe*}]
+  if {[llength $request_payload] != 49} {
+    error "found [llength $request_payload] request payload registers, expected 49"
+  }
+  set_multicycle_path -setup -end 3 -from $request_payload -to [get_clocks clk]
+  set_multicycle_path -hold -end 2 -from $request_payload -to [get_clocks clk]
+}
+
 # ACLK PORTS
 set axi_outside [at_mean_arrival aclk]
 

@@ -144,13 +144,17 @@ module axi_slave (
   end
 
   // REQUEST HOLDING REGISTERS
+  // The payload is taken when the readies are raised, one aclk ahead of the
+  // handshake and the toggle, since a manager holds it stable while its valid
+  // is high. The paths from these registers into clk are multicycle
+  // (constraints/mlp_top.sdc).
   always_ff @(posedge aclk) begin
-    if (write_handshake) begin
+    if (state == IDLE && core_ready && s_axi_awvalid && s_axi_wvalid) begin
       request_write <= 1'b1;
       request_address <= s_axi_awaddr;
       request_data <= s_axi_wdata;
       request_strobe <= s_axi_wstrb;
-    end else if (read_handshake) begin
+    end else if (state == IDLE && core_ready && s_axi_arvalid) begin
       request_write <= 1'b0;
       request_address <= s_axi_araddr;
     end
@@ -162,6 +166,21 @@ module axi_slave (
   always @(posedge aclk) begin
     if (!axi_reset && state == WRITE_ACCEPT) begin
       assert (s_axi_awvalid == s_axi_wvalid);
+    end
+  end
+
+  // REQUEST PAYLOAD RULES
+  // The payload paths into clk are multicycle, so the payload must equal the
+  // bus at the handshake and must not move outside IDLE.
+  always @(posedge aclk) begin
+    if (!axi_reset && write_handshake) begin
+      assert ({request_write, request_address, request_data, request_strobe} == {1'b1, s_axi_awaddr, s_axi_wdata, s_axi_wstrb});
+    end
+    if (!axi_reset && read_handshake) begin
+      assert ({request_write, request_address} == {1'b0, s_axi_araddr});
+    end
+    if ($past(state) != IDLE) begin
+      assert ($stable({request_write, request_address, request_data, request_strobe}));
     end
   end
 

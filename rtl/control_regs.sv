@@ -325,6 +325,14 @@ module control_regs
   end
 
   // INVARIANTS
+  // The payload is read on the clk edge after the toggle's aclk edge and must
+  // not have moved at that aclk edge (multicycle paths from axi_slave).
+  always @(posedge clk) begin
+    if (request_pending && !reset_window) begin
+      assert ($stable({request_write, request_address, request_data, request_strobe}));
+    end
+  end
+
   // Job settings never move while a job runs.
   always @(posedge clk) begin
     if (!core_reset && busy && write_accept) begin
