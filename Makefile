@@ -1,9 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
-# Run folders, named as in runs/runs.csv. main2 is the tile of the current
-# RTL and main the top placed on its routed views.
-TILE_VARIANT ?= main2
-TOP_VARIANT ?= main
+# Run folders, named as in runs/runs.csv: main3 is the tile of the frozen
+# RTL and final the top built on its routed views.
+TILE_VARIANT ?= main3
+TOP_VARIANT ?= final
 
 BUILD_DIR := $(CURDIR)/build/flow
 VIEWS_DIR := $(CURDIR)/build/views
@@ -27,7 +27,7 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mlp_top/config.mk \
 TILE_RESULTS := $(BUILD_DIR)/mlp_tile/results/asap7/mlp_tile/$(TILE_VARIANT)
 TOP_RESULTS := $(BUILD_DIR)/mlp_top/results/asap7/mlp_top/$(TOP_VARIANT)
 
-.PHONY: tile-image top-image views tile-views top-views tile-place-views top-netlist pictures
+.PHONY: tile-image top-image views tile-views top-views tile-place-views top-netlist pictures tile-eco top-eco signoff
 .PHONY: all tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-finish tile-step \
   top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-step check-floorplan test clean-tile clean-top
 
@@ -128,6 +128,7 @@ define level_views
 	cp $(1)/6_final.v $(2)/$(5).v
 	cp $(1)/6_final.spef $(2)/$(5).spef
 	cp $(1)/6_final.sdc $(2)/$(5).sdc
+	cp $(1)/scan_chains.tsv $(2)/$(5)_scan_chains.tsv
 endef
 
 $(TILE_RESULTS)/6_final.gds:
@@ -193,6 +194,44 @@ check-floorplan:
 
 test:
 	scripts/run_checks.sh
+
+# ECO
+# A scripted stage on a routed run: hold repair against the extracted wires,
+# with only the new and resized cells moved and their nets routed again. It
+# works in a copy of the run folder, VARIANT_eco, whose final report and GDS
+# are then made again.
+ECO_HOLD_MARGIN ?= 10
+
+define level_eco
+	rm -rf $(1)_eco
+	cp -r $(1) $(1)_eco
+	$(2) FLOW_VARIANT=$(3)_eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl \
+	  RUN_LOG_NAME_STEM=6_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(2) FLOW_VARIANT=$(3)_eco do-6_final.sdc do-6_report do-gds
+endef
+
+tile-eco: $(TILE_RESULTS)/6_final.gds
+	$(call level_eco,$(TILE_RESULTS),$(TILE_ORFS),$(TILE_VARIANT))
+
+top-eco: $(TOP_RESULTS)/6_final.gds
+	$(call level_eco,$(TOP_RESULTS),$(TOP_ORFS),$(TOP_VARIANT))
+
+# SIGN-OFF
+# Both levels from the RTL to GDS, their views, the sign-off runs and the
+# project's own checks. Every step runs, and the target fails at the end if
+# any of them failed.
+SIGNOFF_JOBS ?= 8
+
+signoff:
+	$(MAKE) tile-finish
+	$(MAKE) tile-views
+	$(MAKE) top-finish
+	$(MAKE) top-views
+	failed=0; \
+	signoff run signoff/mlp_tile.toml -D run=$(TILE_VARIANT) -j $(SIGNOFF_JOBS) || failed=1; \
+	signoff run signoff/mlp_top.toml -D run=$(TOP_VARIANT) -j $(SIGNOFF_JOBS) || failed=1; \
+	TILE_VARIANT=$(TILE_VARIANT) TOP_VARIANT=$(TOP_VARIANT) scripts/own_checks.sh || failed=1; \
+	exit $$failed
 
 clean-tile:
 	rm -rf $(BUILD_DIR)/mlp_tile/*/asap7/mlp_tile/$(TILE_VARIANT)

@@ -75,5 +75,12 @@ set_output_delay {*}$outside -min 0 $result_outputs
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max $input_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
+# The flow repairs hold on the scan inputs 25 ps beyond the budget. Routed
+# run main2 met hold on them after the global-route repair and then missed by
+# 8.6 ps at FF once extracted (scan_in[0] to the first flop of chain 0, whose
+# clock arrives 21 ps after the mean). Sign-off reads the budget itself.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -min -25 [get_ports {scan_in[*]}]
+}
 set_output_delay {*}$outside -max $output_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
