@@ -137,11 +137,11 @@ $(TILE_RESULTS)/6_final.gds:
 $(TOP_RESULTS)/6_final.gds:
 	$(TOP_ORFS) finish
 
-tile-views: $(TILE_RESULTS)/6_final.gds
-	$(call level_views,$(TILE_RESULTS),$(TILE_VIEWS),$(TILE_ORFS),slow typical fast,mlp_tile)
+tile-views: $(TILE_RESULTS)_eco/6_final.gds
+	$(call level_views,$(TILE_RESULTS)_eco,$(TILE_VIEWS),$(TILE_ORFS) FLOW_VARIANT=$(TILE_VARIANT)_eco,slow typical fast,mlp_tile)
 
-top-views: $(TOP_RESULTS)/6_final.gds
-	$(call level_views,$(TOP_RESULTS),$(TOP_VIEWS),$(TOP_ORFS),slow fast,mlp_top)
+top-views: $(TOP_RESULTS)_eco/6_final.gds
+	$(call level_views,$(TOP_RESULTS)_eco,$(TOP_VIEWS),$(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT)_eco,slow fast,mlp_top)
 
 views: tile-views top-views
 
@@ -163,10 +163,10 @@ define layout_image
 endef
 
 tile-image:
-	$(call layout_image,$(TILE_RESULTS),$(BUILD_DIR)/mlp_tile/reports/asap7/mlp_tile/$(TILE_VARIANT),,2400,760)
+	$(call layout_image,$(TILE_RESULTS)_eco,$(BUILD_DIR)/mlp_tile/reports/asap7/mlp_tile/$(TILE_VARIANT)_eco,,2400,760)
 
 top-image:
-	$(call layout_image,$(TOP_RESULTS),$(BUILD_DIR)/mlp_top/reports/asap7/mlp_top/$(TOP_VARIANT),$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/mlp_tile.lef,800,1900)
+	$(call layout_image,$(TOP_RESULTS)_eco,$(BUILD_DIR)/mlp_top/reports/asap7/mlp_top/$(TOP_VARIANT)_eco,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/mlp_tile.lef,800,1900)
 
 # CHECKS
 # PICTURES
@@ -196,25 +196,31 @@ test:
 	scripts/run_checks.sh
 
 # ECO
-# A scripted stage on a routed run: hold repair against the extracted wires,
-# with only the new and resized cells moved and their nets routed again. It
+# A scripted stage on a routed run, against the extracted wires. Setup is
+# repaired by threshold-voltage swaps, which keep the routing. A hold miss
+# brings buffers, and only they move and only their nets are routed again. It
 # works in a copy of the run folder, VARIANT_eco, whose final report and GDS
 # are then made again.
+ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 
 define level_eco
 	rm -rf $(1)_eco
 	cp -r $(1) $(1)_eco
-	$(2) FLOW_VARIANT=$(3)_eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl \
-	  RUN_LOG_NAME_STEM=6_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(2) FLOW_VARIANT=$(3)_eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(2) FLOW_VARIANT=$(3)_eco do-6_final.sdc do-6_report do-gds
 endef
 
-tile-eco: $(TILE_RESULTS)/6_final.gds
+$(TILE_RESULTS)_eco/6_final.gds: $(TILE_RESULTS)/6_final.gds
 	$(call level_eco,$(TILE_RESULTS),$(TILE_ORFS),$(TILE_VARIANT))
 
-top-eco: $(TOP_RESULTS)/6_final.gds
+$(TOP_RESULTS)_eco/6_final.gds: $(TOP_RESULTS)/6_final.gds
 	$(call level_eco,$(TOP_RESULTS),$(TOP_ORFS),$(TOP_VARIANT))
+
+tile-eco: $(TILE_RESULTS)_eco/6_final.gds
+
+top-eco: $(TOP_RESULTS)_eco/6_final.gds
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, their views, the sign-off runs and the
@@ -223,14 +229,12 @@ top-eco: $(TOP_RESULTS)/6_final.gds
 SIGNOFF_JOBS ?= 8
 
 signoff:
-	$(MAKE) tile-finish
 	$(MAKE) tile-views
-	$(MAKE) top-finish
 	$(MAKE) top-views
 	failed=0; \
-	signoff run signoff/mlp_tile.toml -D run=$(TILE_VARIANT) -j $(SIGNOFF_JOBS) || failed=1; \
-	signoff run signoff/mlp_top.toml -D run=$(TOP_VARIANT) -j $(SIGNOFF_JOBS) || failed=1; \
-	TILE_VARIANT=$(TILE_VARIANT) TOP_VARIANT=$(TOP_VARIANT) scripts/own_checks.sh || failed=1; \
+	signoff run signoff/mlp_tile.toml -D run=$(TILE_VARIANT)_eco -j $(SIGNOFF_JOBS) || failed=1; \
+	signoff run signoff/mlp_top.toml -D run=$(TOP_VARIANT)_eco -j $(SIGNOFF_JOBS) || failed=1; \
+	TILE_VARIANT=$(TILE_VARIANT)_eco TOP_VARIANT=$(TOP_VARIANT)_eco scripts/own_checks.sh || failed=1; \
 	exit $$failed
 
 clean-tile:

@@ -20,3 +20,13 @@ tile-main2,mlp_tile,f8f2f2f,cts,-39.6,-478,,,,,"before the post-tree repair"
 tile-main2,mlp_tile,f8f2f2f,global route,0.0,0.0,,0,,,"after the global-route repair"
 tile-main2,mlp_tile,f8f2f2f,detailed route,+0.45,0,-10.6 (FF),0,0,2610,"extracted, each corner in its own session; two hold misses, both from scan_in ports to the first flop of a chain; Vt LVT 15.0% RVT 69.6% SLVT 15.4%; 82,903 um of wire"
 tile-scanfix,mlp_tile,b385ab3,place,0.0,0.0,,,,,"scan port buffers named without brackets; chains traced clean"
+tile-main3,mlp_tile,0c550c3,place,0.0,0.0,,,,,"scan inputs with 25 ps of flow hold margin; scan port buffers without brackets"
+tile-main3,mlp_tile,0c550c3,cts,-39.6,-478,,,,,"before the post-tree repair; after it clk skew 17.9 ps at SS, 1216 hold buffers"
+tile-main3,mlp_tile,0c550c3,global route,-0.61,-0.61,,0,,,"after the global-route repair"
+tile-main3,mlp_tile,0c550c3,detailed route,-9.05,-14.6,+12.4 (FF),0,0,2610,"sign-off: setup -9.0 ps on 2 endpoints in multiplier 2 (SS), hold met, power 8.04 mW; scan-input hold fixed by the flow margin"
+top-t1,mlp_top,c2ab04b,place,-38.8,-192.5,,,,,"on the routed main2 tile views; worst path request_address to control_regs read data, one period aclk to clk"
+top-t1,mlp_top,c2ab04b,cts,-93.0,,,,,,"tiles tapped off the tree; clk skew 148 ps at SS (398 to 546 ps): the builder put 58 clock gates on its macro tree, SRAM gates without sinks from 192 to 770 ps; only 179 of 4263 hold endpoints repaired"
+top-c1,mlp_top,c2ab04b,cts,,,,,,,"SRAM pins on the tree, macro clusters of 60 um: clk skew 170 ps, 7701 hold buffers"
+top-c2,mlp_top,c2ab04b,cts,,,,,,,"-no_insertion_delay: hold repair stopped at its buffer limit (RSZ-0060) after 14342 buffers"
+top-c5,mlp_top,c2ab04b,cts,-78.3,,-102 (FF),,,,"gate groups brought to one mean, SRAM gates and tiles tapped: clk skew 117 ps (428 to 546 ps), 1291 hold buffers; worst setup read_pointer to result_data, launched from a leaf at 623 ps"
+top-final,mlp_top,9acea7f,place,0.0,0.0,,,,,"request payload multicycle RTL; on the routed main3 tile views"

@@ -75,7 +75,16 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 # CLOCK TREE AND REPAIR
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_DETACHED_MACROS = fakeregfile_128x64
+# The SRAMs and tiles are taken off the clock for the tree. The SRAMs go back
+# on their clock gates, and each tile on a tap of the register tree that
+# allows for its insertion delay, since the builder would put the tiles and
+# the clock gates on one macro tree (150 ps of skew in run rework).
+export CTS_DETACHED_MACROS = fakeregfile_128x64 mlp_tile
+export CTS_TAPPED_MACROS = mlp_tile
+export CTS_TAPPED_GATES = 1
+# The gated register groups are brought to one mean arrival after the tree.
+export CTS_BALANCE_GATES = 1
+export CTS_BALANCE_GATES_CLOCKS = clk
 # aclk is balanced to clk, since the AXI4-Lite slave and the control
 # registers exchange timed paths in both directions.
 export CLOCK_BALANCE = aclk clk

@@ -3,13 +3,268 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
 # MACRO CLOCKS
-# Each detached pin goes back on its own net, a clock gate's output, whose
-# gate is a sink of the register tree.
+# Each detached SRAM pin goes back on its own net, a clock gate's output. A
+# hardened block's pin, and a gate that drives only an SRAM, are tapped off
+# the tree below. Each tap names the pin that is timed and how far ahead of
+# the registers' mean it must arrive.
+proc insertion_delay {master} {
+  foreach library $::env(SLOW_LIB_FILES) {
+    if {[string match *.gz $library]} continue
+    set channel [open $library]
+    set text [read $channel]
+    close $channel
+    if {![regexp [format {cell *\("?%s"?\)} $master] $text]} continue
+    set values {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+      if {![regexp [format {timing_type *: *%s;\s*cell_rise\(scalar\) *\{\s*values\("([0-9.eE+-]+)"\)} $kind] $text -> value]} {
+        utl::error FLW 945 "No $kind for $master in $library."
+      }
+      lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  }
+  utl::error FLW 946 "No slow Liberty view holds $master."
+}
+
+set taps {}
 foreach detached $::detached_clock_pins {
   lassign $detached iterm net
-  $iterm connect $net
+  set master [[[$iterm getInst] getMaster] getName]
+  if {[info exists ::env(CTS_TAPPED_MACROS)] && $master in $::env(CTS_TAPPED_MACROS)} {
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend taps [list $iterm $net $pin_name [insertion_delay $master]]
+  } else {
+    $iterm connect $net
+  }
+}
+foreach detached $::detached_gate_pins {
+  lassign $detached iterm net measured
+  lappend taps [list $iterm $net $measured 0.0]
 }
 estimate_parasitics -placement
+
+# ARRIVALS
+proc clock_of_net {net} {
+  foreach candidate [all_clocks] {
+    foreach source [get_property $candidate sources] {
+      set port [[ord::get_db_block] findBTerm [get_full_name $source]]
+      if {$port ne "NULL" && [$port getNet] eq $net} { return [get_name $candidate] }
+    }
+  }
+  utl::error FLW 944 "No clock port drives [$net getName]."
+}
+
+proc pin_arrivals {pin_names clock} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin_name $pin_names {
+    set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+    set found [::clock_arrival::at_vertex $vertex rise 1]
+    if {![dict exists $found $clock slow]} {
+      utl::error FLW 947 "No slow arrival of $clock at $pin_name."
+    }
+    lappend times [sta::time_sta_ui [dict get $found $clock slow]]
+  }
+  return $times
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The registers and clock gates that a net reaches through buffers, as pin names.
+proc clock_loads {net} {
+  set registers {}
+  set gates {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[string match BUFx* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      } elseif {[string match ICG* $master]} {
+        lappend gates $inst
+      } elseif {[regexp {DFF|SDF} $master]} {
+        lappend registers $pin_name
+      }
+    }
+  }
+  return [list $registers $gates]
+}
+
+# GATED BRANCHES
+# The builder puts the clock gates on its macro tree and balances them against
+# the free registers coarsely: the gates' register groups arrived from 434 to
+# 536 ps at SS in run t1. Each group that arrives early gets delay buffers
+# ahead of its gate's clock pin, and the free registers at the root of their
+# own tree, until every group's mean is within CLOCK_BALANCE_TOLERANCE of the
+# latest.
+proc delay_until {pins clock target insert} {
+  set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+  set mean [mean_of [pin_arrivals $pins $clock]]
+  set stage 30.0
+  set count 0
+  while {$target - $mean > max($tolerance, $stage / 2) && $count < 20} {
+    {*}$insert $count
+    incr count
+    estimate_parasitics -placement
+    set previous $mean
+    set mean [mean_of [pin_arrivals $pins $clock]]
+    set stage [expr {max(1.0, $mean - $previous)}]
+  }
+  return [list $count $mean]
+}
+
+proc delay_gate {gate index} {
+  insert_buffer -load_pins [list [get_pins [$gate getName]/CLK]] -buffer_cell $::env(CLOCK_BALANCE_BUFFER) \
+    -buffer_name gate_delay_[incr ::gate_delays]
+}
+
+proc delay_net {net_name index} {
+  insert_buffer -net $net_name -buffer_cell $::env(CLOCK_BALANCE_BUFFER) \
+    -buffer_name ${net_name}_delay_[incr ::gate_delays]
+}
+
+set ::gate_delays 0
+if {[info exists ::env(CTS_BALANCE_GATES)] && $::env(CTS_BALANCE_GATES)} {
+  foreach clock_name $::env(CTS_BALANCE_GATES_CLOCKS) {
+    set root [[[ord::get_db_block] findBTerm $clock_name] getNet]
+    lassign [clock_loads $root] free gates
+    set register_root [[ord::get_db_block] findNet ${clock_name}_regs]
+    if {$register_root eq "NULL"} {
+      utl::error FLW 951 "The tree of $clock_name has no register root ${clock_name}_regs."
+    }
+    set groups [list [list free $free [list delay_net ${clock_name}_regs]]]
+    foreach gate $gates {
+      set registers [lindex [clock_loads [[$gate findITerm GCLK] getNet]] 0]
+      if {![llength $registers]} continue
+      lappend groups [list [$gate getName] $registers [list delay_gate $gate]]
+    }
+    set target -1e30
+    foreach group $groups {
+      set target [expr {max($target, [mean_of [pin_arrivals [lindex $group 1] $clock_name]])}]
+    }
+    foreach group $groups {
+      lassign $group name pins insert
+      lassign [delay_until $pins $clock_name $target $insert] count mean
+      if {$count} {
+        utl::info FLW 952 [format "%s: %d delay buffers, %d registers now at %.1f ps against %.1f ps." \
+          $name $count [llength $pins] $mean $target]
+      }
+    }
+  }
+}
+
+# TAPS
+# Each pin is driven by a buffer of its own from the tree net whose arrival
+# best fits its target less the delay of that buffer and its wire, with
+# distance weighed at 0.5 ps per micron. That delay is taken as 20 ps at
+# first and then as measured, and the tap is chosen again while the pin is
+# late. Delay buffers follow while they bring it nearer.
+proc tree_drivers {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUFx* [[$inst getMaster] getName]] || [regexp {^(clock_tap|gate_delay|tap_delay)} [$inst getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found [list $inst $output]
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set tap_index 0
+foreach tap $taps {
+  lassign $tap iterm net measured offset
+  set clock [clock_of_net $net]
+  set target [expr {[mean_clock_arrival $clock slow] - $offset}]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+
+  # The tree's arrivals are measured once for each clock, since a tap moves
+  # them by a picosecond or two.
+  if {![info exists tree_arrivals($clock)]} {
+    set tree_arrivals($clock) {}
+    foreach driver [tree_drivers $net] {
+      lassign $driver buffer output
+      set arrival [lindex [pin_arrivals [list "[$buffer getName]/[[$output getMTerm] getName]"] $clock] 0]
+      lappend tree_arrivals($clock) [list $buffer [$output getNet] $arrival]
+    }
+  }
+  set candidates {}
+  foreach entry $tree_arrivals($clock) {
+    lassign $entry buffer candidate_net arrival
+    lassign [$buffer getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    lappend candidates [list $candidate_net $arrival $distance]
+  }
+  if {![llength $candidates]} {
+    utl::error FLW 948 "No tree buffer drives $clock."
+  }
+
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  set buffer [odb::dbInst_create [ord::get_db_block] $master clock_tap_$tap_index]
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create [ord::get_db_block] clock_tap_net_$tap_index]
+  $tap_net setSigType CLOCK
+  foreach buffer_pin [$buffer getITerms] {
+    if {[$buffer_pin isInputSignal]} { set tap_input $buffer_pin }
+    if {[$buffer_pin isOutputSignal]} { $buffer_pin connect $tap_net }
+  }
+  $iterm connect $tap_net
+  incr tap_index
+
+  set extra 20.0
+  set tried {}
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set best ""
+    set best_cost 1e30
+    foreach candidate $candidates {
+      lassign $candidate candidate_net arrival distance
+      if {$candidate_net in $tried} continue
+      set cost [expr {abs($target - $arrival - $extra) + 0.5 * $distance}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $candidate_net
+        set best_arrival $arrival
+      }
+    }
+    if {$best eq ""} break
+    lappend tried $best
+    $tap_input disconnect
+    $tap_input connect $best
+    estimate_parasitics -placement
+    set arrival [lindex [pin_arrivals [list $measured] $clock] 0]
+    set extra [expr {$arrival - $best_arrival}]
+    if {$arrival <= $target + $::env(CLOCK_BALANCE_TOLERANCE)} break
+  }
+
+  set tapped_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  lassign [delay_until [list $measured] $clock $target \
+    [list apply {{pin index} {
+      insert_buffer -load_pins [list [get_pins $pin]] -buffer_cell $::env(CLOCK_BALANCE_BUFFER) \
+        -buffer_name tap_delay_[incr ::gate_delays]
+    }} $tapped_pin]] delays arrival
+  utl::info FLW 949 [format "%s: target %.1f ps, tapped at %s, %d delay buffers, arrival %.1f ps." \
+    $measured $target [$best getName] $delays $arrival]
+}
 
 # CLOCK BALANCE
 # CLOCK_BALANCE names a clock and the clock it must follow. Buffers go in at

@@ -22,3 +22,26 @@ if {[info exists ::env(CTS_DETACHED_MACROS)]} {
   }
   utl::info FLW 940 "Detached [llength $::detached_clock_pins] macro clock pins for the tree."
 }
+
+# DETACHED GATES
+# A clock gate left with no sink once its SRAM is detached would sit on the
+# tree at any latency. Its clock pin is taken off too and tapped after the
+# tree, with its SRAM's pin as the point that is timed.
+set ::detached_gate_pins {}
+if {[info exists ::env(CTS_TAPPED_GATES)] && $::env(CTS_TAPPED_GATES)} {
+  foreach detached $::detached_clock_pins {
+    lassign $detached macro_pin net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads > 0} continue
+    set gate_pin [[$driver getInst] findITerm CLK]
+    set measured "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"
+    lappend ::detached_gate_pins [list $gate_pin [$gate_pin getNet] $measured]
+    $gate_pin disconnect
+  }
+  utl::info FLW 939 "Detached [llength $::detached_gate_pins] clock gates that drive only detached pins."
+}
