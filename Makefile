@@ -1,8 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
-# Run folders, named as in runs/runs.csv: main3 is the tile of the frozen
+# Run folders, named as in runs/runs.csv: main4 is the tile of the frozen
 # RTL and final the top built on its routed views.
-TILE_VARIANT ?= main3
+TILE_VARIANT ?= main4
 TOP_VARIANT ?= final
 
 BUILD_DIR := $(CURDIR)/build/flow
@@ -137,11 +137,11 @@ $(TILE_RESULTS)/6_final.gds:
 $(TOP_RESULTS)/6_final.gds:
 	$(TOP_ORFS) finish
 
-tile-views: $(TILE_RESULTS)_eco/6_final.gds
-	$(call level_views,$(TILE_RESULTS)_eco,$(TILE_VIEWS),$(TILE_ORFS) FLOW_VARIANT=$(TILE_VARIANT)_eco,slow typical fast,mlp_tile)
+tile-views: $(TILE_RESULTS)/6_final.gds
+	$(call level_views,$(TILE_RESULTS),$(TILE_VIEWS),$(TILE_ORFS),slow typical fast,mlp_tile)
 
-top-views: $(TOP_RESULTS)_eco/6_final.gds
-	$(call level_views,$(TOP_RESULTS)_eco,$(TOP_VIEWS),$(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT)_eco,slow fast,mlp_top)
+top-views: $(TOP_RESULTS)/6_final.gds
+	$(call level_views,$(TOP_RESULTS),$(TOP_VIEWS),$(TOP_ORFS),slow fast,mlp_top)
 
 views: tile-views top-views
 
@@ -163,10 +163,10 @@ define layout_image
 endef
 
 tile-image:
-	$(call layout_image,$(TILE_RESULTS)_eco,$(BUILD_DIR)/mlp_tile/reports/asap7/mlp_tile/$(TILE_VARIANT)_eco,,2400,760)
+	$(call layout_image,$(TILE_RESULTS),$(BUILD_DIR)/mlp_tile/reports/asap7/mlp_tile/$(TILE_VARIANT),,2400,760)
 
 top-image:
-	$(call layout_image,$(TOP_RESULTS)_eco,$(BUILD_DIR)/mlp_top/reports/asap7/mlp_top/$(TOP_VARIANT)_eco,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/mlp_tile.lef,800,1900)
+	$(call layout_image,$(TOP_RESULTS),$(BUILD_DIR)/mlp_top/reports/asap7/mlp_top/$(TOP_VARIANT),$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/mlp_tile.lef,800,1900)
 
 # CHECKS
 # PICTURES
@@ -196,11 +196,12 @@ test:
 	scripts/run_checks.sh
 
 # ECO
-# A scripted stage on a routed run, against the extracted wires. Setup is
-# repaired by threshold-voltage swaps, which keep the routing. A hold miss
-# brings buffers, and only they move and only their nets are routed again. It
-# works in a copy of the run folder, VARIANT_eco, whose final report and GDS
-# are then made again.
+# A scripted stage on a routed run, against its extracted wires, in a copy
+# of the run folder (VARIANT_eco) whose final report and GDS are then made
+# again. Setup is repaired by threshold-voltage swaps and hold by buffers.
+# The swaps lose the wires of the nets they touch, which the stage does not
+# yet route again, so it stops with an error rather than write such a
+# database (runs/tile_main3.rst), and no signed-off run has used it.
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 
@@ -232,9 +233,9 @@ signoff:
 	$(MAKE) tile-views
 	$(MAKE) top-views
 	failed=0; \
-	signoff run signoff/mlp_tile.toml -D run=$(TILE_VARIANT)_eco -j $(SIGNOFF_JOBS) || failed=1; \
-	signoff run signoff/mlp_top.toml -D run=$(TOP_VARIANT)_eco -j $(SIGNOFF_JOBS) || failed=1; \
-	TILE_VARIANT=$(TILE_VARIANT)_eco TOP_VARIANT=$(TOP_VARIANT)_eco scripts/own_checks.sh || failed=1; \
+	signoff run signoff/mlp_tile.toml -D run=$(TILE_VARIANT) -j $(SIGNOFF_JOBS) || failed=1; \
+	signoff run signoff/mlp_top.toml -D run=$(TOP_VARIANT) -j $(SIGNOFF_JOBS) || failed=1; \
+	TILE_VARIANT=$(TILE_VARIANT) TOP_VARIANT=$(TOP_VARIANT) scripts/own_checks.sh || failed=1; \
 	exit $$failed
 
 clean-tile:

@@ -410,10 +410,23 @@ Clocking
   specification), giving 47 ps for setup and 28 ps for hold on inter-clock
   paths.
 - ``clk`` enters at mid-height and runs north and south along the shared
-  channel. The top's tree treats each tile's ``clk`` pin as a sink with the
-  tile's own insertion delay, taken from the tile's timing views, so that the
-  tile's registers are clocked with the top's. SRAM clock pins hang on the
-  register tree through their ``clock_gate`` cells.
+  channel. The tiles' ``clk`` pins and the SRAMs' clock gates are taken off
+  the clock while the tree builder runs, because it would put them and every
+  clock gate on one macro tree (150 ps of skew in the first runs). After the
+  tree each gated register group is brought to the same mean arrival with
+  delay buffers, and each tile and each SRAM gate gets a buffer of its own,
+  tapped from the tree net whose arrival fits. A tile's pin is aimed earlier
+  than the top's registers by the tile's insertion delay, the mean of the
+  minimum and maximum clock tree paths in its slow view, so that its
+  registers are clocked with the top's. An SRAM's clock pin is aimed at the
+  registers' mean. Leaves of the free registers' tree that arrive more than
+  30 ps away from the mean are tapped again or delayed in the same way.
+- ``axi_slave`` takes the request's address, data and strobes when it raises
+  its readies, one ``aclk`` edge before it flips the request toggle, and holds
+  them until the acknowledge. ``control_regs`` reads them only while a request
+  is pending, so the paths from those registers into ``clk`` have three
+  ``clk`` periods (multicycle setup 3, hold 2). Assertions in both modules
+  check the holding in every bench run.
 - ``aclk`` enters with the AXI4-Lite group at the north end. Its tree is small
   (about 150 flops, est.) and is balanced to the ``clk`` tree where the two
   domains meet, at ``axi_slave`` and ``control_regs``.

@@ -50,3 +50,72 @@ tile's LEF blocks more of the edge than the placed one, and its tree is
 17 ps shorter); the clock gates are kept off the macro tree; the bias
 registers are placed beside the tiles they feed; and soft blockages go over
 the mouth of the spine at mid-height. None of this has been run yet.
+
+Second round: gates, SRAMs and tiles placed on the tree by the flow
+------------------------------------------------------------------
+
+The second round ran on the placement of run ``t1`` (views of the routed
+tile ``main2``), with the tile clock pins taken off before the tree and
+tapped after it. The tree builder still split the clock into a macro tree
+and a register tree::
+
+   [INFO CTS-0011]  Clock net "clk" for macros has 58 sinks.
+   [INFO CTS-0011]  Clock net "clk_regs" for registers has 1119 sinks.
+
+The 58 "macro" sinks are the clock gates, which the builder treats as
+macros once their gated trees give them an insertion delay. Thirty of them
+are the SRAMs' read and write gates, which had no sink left once the SRAM
+pins were taken off, and the builder put them anywhere from 192 to 770 ps.
+The groups behind the other gates arrived from 434 to 536 ps on average, and
+the worst paths ended at the SRAM gates' enables (-93 ps) and the result
+FIFO's entry gates (-91 ps, clocked at 199 ps because of their 512-sink
+trees).
+
+We tried three changes, each from the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - clk skew at SS
+     - Result
+   * - t1
+     - tiles tapped, SRAM pins off the tree
+     - 148 ps (398 to 546 ps)
+     - 179 of 4,263 hold endpoints repaired
+   * - c1
+     - SRAM pins on the tree, macro clusters of 60 um
+     - 170 ps
+     - 7,701 hold buffers
+   * - c2
+     - ``-no_insertion_delay``
+     - not reached
+     - hold repair stopped at its buffer limit (RSZ-0060) after 14,342 buffers
+   * - c5
+     - SRAM gates off the tree and tapped, gate groups balanced
+     - 117 ps (428 to 546 ps)
+     - 1,291 hold buffers, worst setup -78 ps, worst hold -102 ps
+
+In c5 (``flow/scripts/pre_cts.tcl`` and ``post_cts.tcl``) the gates that
+drive only an SRAM are taken off the clock with the SRAM pins. After the
+tree, every gated group and the free registers are brought within 10 ps of
+the latest group's mean by delay buffers ahead of the gate (one to four
+each). Each tile and each SRAM gate then gets a buffer of its own, tapped
+from the tree net whose arrival fits, so that the tile's registers or the
+SRAM's pin meet the registers' mean. The tiles came within 10 ps of their
+targets, and the SRAM pins within 10 ps except one pair (+45 ps).
+
+What is left in c5 is the spread inside the register tree. The worst setup
+path starts at the FIFO's read pointer, on a leaf of seven reset and FIFO
+registers at the west edge whose buffer is 131 ps behind its neighbours:
+
+::
+
+   131.0  622.5 ^ clkbuf_leaf_168_clk_regs/Y (BUFx8_ASAP7_75t_L)
+     0.2  622.7 ^ u_result_unit.read_pointer$_SDFFE_PP0P_/CLK
+   ...
+   -78.3   slack (VIOLATED)   u_result_unit.result_data[28]$_DFF_P_/D
+
+The run ``final`` (commit 9acea7f RTL) uses the c5 scheme on the placement
+of the frozen RTL.

@@ -7,7 +7,7 @@ export TMPDIR=/tmp
 LOGS=build/checks
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
-TILE_PLACED=build/flow/mlp_tile/results/asap7/mlp_tile/main3/3_place.odb
+TILE_PLACED=build/flow/mlp_tile/results/asap7/mlp_tile/main4/3_place.odb
 TOP_NETLIST=build/flow/mlp_top/results/asap7/mlp_top/netlist/1_2_yosys.v
 
 run_check() {

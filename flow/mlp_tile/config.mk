@@ -59,7 +59,10 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
-export SETUP_SLACK_MARGIN = 0
+# Run main3 lost up to 9 ps of setup from global route to the extracted
+# routing (-0.6 to -9.0 ps on two multiplier endpoints), so repair keeps a
+# margin.
+export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
 

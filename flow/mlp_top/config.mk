@@ -85,6 +85,7 @@ export CTS_TAPPED_GATES = 1
 # The gated register groups are brought to one mean arrival after the tree.
 export CTS_BALANCE_GATES = 1
 export CTS_BALANCE_GATES_CLOCKS = clk
+export CTS_LEAF_LIMIT = 30
 # aclk is balanced to clk, since the AXI4-Lite slave and the control
 # registers exchange timed paths in both directions.
 export CLOCK_BALANCE = aclk clk

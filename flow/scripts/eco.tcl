@@ -14,11 +14,12 @@ report_worst_slack -max -digits 1
 # SETUP
 # Setup is repaired by swapping threshold voltage alone. The flavours share
 # their layout, so the routing stays as it is.
-# The global router follows the swaps, as it must see every change of master.
+# The global router must be loaded to follow a change of master, but it is
+# not closed here, since closing it would rip the detailed wires of every net
+# that a swapped cell touches (19 opens in a trial on the tile).
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
-global_route -end_incremental
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
@@ -33,7 +34,6 @@ if {[sta::worst_slack_cmd min] < 0.0} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   remove_fillers
-  global_route -start_incremental
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
     -max_buffer_percent 5 -verbose
 
@@ -79,5 +79,18 @@ if {[sta::worst_slack_cmd min] < 0.0} {
   check_placement
 } else {
   utl::info FLW 953 "ECO: hold is met, so no cell is added and no net is routed again."
+}
+# UNROUTED NETS
+# A swap loses the wires of the nets on the swapped cell, so a signal net
+# with two or more pins and no wire stops the stage.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  utl::error FLW 956 "[llength $unrouted] nets have no wire after the ECO: [lrange $unrouted 0 9]"
 }
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

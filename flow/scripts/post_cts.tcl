@@ -189,16 +189,14 @@ proc tree_drivers {root} {
   return $found
 }
 
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set tap_index 0
-foreach tap $taps {
-  lassign $tap iterm net measured offset
+# The tree's arrivals are measured once for each clock, since a tap moves
+# them by a picosecond or two. A net below the pin being tapped is never a
+# candidate.
+proc tap_pin {iterm net measured target excluded} {
+  global tree_arrivals
   set clock [clock_of_net $net]
-  set target [expr {[mean_clock_arrival $clock slow] - $offset}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$iterm getAvgXY] found pin_x pin_y
-
-  # The tree's arrivals are measured once for each clock, since a tap moves
-  # them by a picosecond or two.
   if {![info exists tree_arrivals($clock)]} {
     set tree_arrivals($clock) {}
     foreach driver [tree_drivers $net] {
@@ -210,6 +208,7 @@ foreach tap $taps {
   set candidates {}
   foreach entry $tree_arrivals($clock) {
     lassign $entry buffer candidate_net arrival
+    if {$candidate_net in $excluded} continue
     lassign [$buffer getLocation] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     lappend candidates [list $candidate_net $arrival $distance]
@@ -218,18 +217,18 @@ foreach tap $taps {
     utl::error FLW 948 "No tree buffer drives $clock."
   }
 
+  set index [incr ::tap_count]
   set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
-  set buffer [odb::dbInst_create [ord::get_db_block] $master clock_tap_$tap_index]
+  set buffer [odb::dbInst_create [ord::get_db_block] $master clock_tap_$index]
   $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
-  set tap_net [odb::dbNet_create [ord::get_db_block] clock_tap_net_$tap_index]
+  set tap_net [odb::dbNet_create [ord::get_db_block] clock_tap_net_$index]
   $tap_net setSigType CLOCK
   foreach buffer_pin [$buffer getITerms] {
     if {[$buffer_pin isInputSignal]} { set tap_input $buffer_pin }
     if {[$buffer_pin isOutputSignal]} { $buffer_pin connect $tap_net }
   }
   $iterm connect $tap_net
-  incr tap_index
 
   set extra 20.0
   set tried {}
@@ -251,19 +250,77 @@ foreach tap $taps {
     $tap_input disconnect
     $tap_input connect $best
     estimate_parasitics -placement
-    set arrival [lindex [pin_arrivals [list $measured] $clock] 0]
+    set arrival [mean_of [pin_arrivals $measured $clock]]
     set extra [expr {$arrival - $best_arrival}]
     if {$arrival <= $target + $::env(CLOCK_BALANCE_TOLERANCE)} break
   }
 
   set tapped_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  lassign [delay_until [list $measured] $clock $target \
+  lassign [delay_until $measured $clock $target \
     [list apply {{pin index} {
       insert_buffer -load_pins [list [get_pins $pin]] -buffer_cell $::env(CLOCK_BALANCE_BUFFER) \
         -buffer_name tap_delay_[incr ::gate_delays]
     }} $tapped_pin]] delays arrival
+  return [list [$best getName] $delays $arrival]
+}
+
+# OUTLYING LEAVES
+# A leaf of the free registers' tree whose registers arrive more than
+# CTS_LEAF_LIMIT after the registers' mean is tapped again like a tile (run
+# t1 had a leaf of seven reset and FIFO registers 120 ps late, behind a long
+# wire to the west edge). One that arrives as early gets delay buffers.
+set ::tap_count 0
+if {[info exists ::env(CTS_LEAF_LIMIT)]} {
+  foreach clock_name $::env(CTS_BALANCE_GATES_CLOCKS) {
+    set root [[[ord::get_db_block] findBTerm $clock_name] getNet]
+    set mean [mean_clock_arrival $clock_name slow]
+    foreach driver [tree_drivers $root] {
+      lassign $driver buffer output
+      set leaf [$output getNet]
+      set registers {}
+      set others 0
+      foreach iterm [$leaf getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {DFF|SDF} [[$inst getMaster] getName]]} {
+          lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+        } else {
+          incr others
+        }
+      }
+      if {![llength $registers] || $others} continue
+      set leaf_mean [mean_of [pin_arrivals $registers $clock_name]]
+      set input [$buffer findITerm A]
+      if {$leaf_mean > $mean + $::env(CTS_LEAF_LIMIT)} {
+        set parent [$input getNet]
+        $input disconnect
+        lassign [tap_pin $input $root $registers $mean [list $leaf $parent]] tap delays arrival
+        utl::info FLW 954 [format "%s: %d registers at %.1f ps against %.1f ps, tapped at %s, %d delay buffers, now %.1f ps." \
+          [$leaf getName] [llength $registers] $leaf_mean $mean $tap $delays $arrival]
+      } elseif {$leaf_mean < $mean - $::env(CTS_LEAF_LIMIT)} {
+        lassign [delay_until $registers $clock_name $mean [list apply {{pin index} {
+          insert_buffer -load_pins [list [get_pins $pin]] -buffer_cell $::env(CLOCK_BALANCE_BUFFER) \
+            -buffer_name leaf_delay_[incr ::gate_delays]
+        }} "[$buffer getName]/A"]] delays arrival
+        utl::info FLW 955 [format "%s: %d registers at %.1f ps against %.1f ps, %d delay buffers, now %.1f ps." \
+          [$leaf getName] [llength $registers] $leaf_mean $mean $delays $arrival]
+      }
+    }
+  }
+}
+
+# Macro pins and gates
+# The registers' mean is taken once for each clock, before the first tap.
+foreach tap $taps {
+  lassign $tap iterm net measured offset
+  set clock [clock_of_net $net]
+  if {![info exists register_mean($clock)]} {
+    set register_mean($clock) [mean_clock_arrival $clock slow]
+  }
+  set target [expr {$register_mean($clock) - $offset}]
+  lassign [tap_pin $iterm $net [list $measured] $target {}] tap delays arrival
   utl::info FLW 949 [format "%s: target %.1f ps, tapped at %s, %d delay buffers, arrival %.1f ps." \
-    $measured $target [$best getName] $delays $arrival]
+    $measured $target $tap $delays $arrival]
 }
 
 # CLOCK BALANCE
