@@ -30,3 +30,6 @@ top-c1,mlp_top,c2ab04b,cts,,,,,,,"SRAM pins on the tree, macro clusters of 60 um
 top-c2,mlp_top,c2ab04b,cts,,,,,,,"-no_insertion_delay: hold repair stopped at its buffer limit (RSZ-0060) after 14342 buffers"
 top-c5,mlp_top,c2ab04b,cts,-78.3,,-102 (FF),,,,"gate groups brought to one mean, SRAM gates and tiles tapped: clk skew 117 ps (428 to 546 ps), 1291 hold buffers; worst setup read_pointer to result_data, launched from a leaf at 623 ps"
 top-final,mlp_top,9acea7f,place,0.0,0.0,,,,,"request payload multicycle RTL; on the routed main3 tile views"
+tile-main4,mlp_tile,11f2c83,place,0.0,0.0,,,,,"setup margin 15 ps for repair"
+tile-main4,mlp_tile,11f2c83,global route,0.0,0.0,,0,,,"after the global-route repair with 15 ps margin"
+tile-main4,mlp_tile,11f2c83,detailed route,+15.5,0,+11.4 (FF),0,0,2597,"whole sign-off SIGNOFF PASS (26 checks); power 8.07 mW; 83,014 um of wire; scan shift simulation passes on both 610-flop chains"

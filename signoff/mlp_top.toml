@@ -1,5 +1,7 @@
 include = "signoff/mlp_top.limits.toml"
 design = "designs/mlp_top.json"
+# The top holds eight tiles and fifteen SRAMs, about 200,000 cells flat.
+patience = 4
 # aclk is divided from the core clock outside the block, and its edges are
 # aligned with every second edge of clk.
 related_clocks = [["clk", "aclk"]]
