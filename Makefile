@@ -201,7 +201,7 @@ test:
 # again. Setup is repaired by threshold-voltage swaps and hold by buffers.
 # The swaps lose the wires of the nets they touch, which the stage does not
 # yet route again, so it stops with an error rather than write such a
-# database (runs/tile_main3.rst), and no signed-off run has used it.
+# database (runs/tile_main4.rst), and no signed-off run has used it.
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 

@@ -71,3 +71,42 @@ Run main4
 Instead, ``main4`` is the same RTL with ``SETUP_SLACK_MARGIN`` raised from 0
 to 15 ps in ``flow/mlp_tile/config.mk``, so that the repair at the tree and at
 global route leaves room for what detailed routing costs.
+
+Its whole sign-off run (``signoff run signoff/mlp_tile.toml --record``,
+commit 11f2c83 flow, RTL unchanged since f8f2f2f) passed::
+
+   PASS  slack        30 of 30 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   figures: synth_cells=17882 cell_area_um2=2596.7 wire_length_um=83014 power_mw=8.0667
+            setup_slack_ns=0.015477 hold_slack_ns=0.011436
+   SIGNOFF PASS mlp_tile: 26 passed; not applicable: frozen, macros, antenna,
+            rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - main3
+     - main4
+   * - Global-route WNS at SS (flow)
+     - -0.61 ps
+     - 0.0 ps
+   * - Setup slack, sign-off
+     - -9.0 ps (2 endpoints)
+     - +15.5 ps
+   * - Hold slack, sign-off
+     - +12.4 ps
+     - +11.4 ps
+   * - Cell area
+     - 2,595 um2
+     - 2,597 um2
+   * - Power (tile bench)
+     - 8.04 mW
+     - 8.07 mW
+
+The scan shift simulation (``scripts/scan_shift_check.py``) passes on main4's
+netlist: both chains are 610 flops long and non-inverting, with 674 bits
+compared on each and no mismatch or unknown. The routed tile is drawn in
+``runs/images/mlp_tile_routed.png`` (``make tile-image``).
