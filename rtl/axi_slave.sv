@@ -171,7 +171,12 @@ module axi_slave (
 
   // REQUEST PAYLOAD RULES
   // The payload paths into clk are multicycle, so the payload must equal the
-  // bus at the handshake and must not move outside IDLE.
+  // bus at the handshake and must not move outside IDLE. The previous edge's
+  // state and payload are kept here for the check alone, since Icarus has no
+  // $past.
+  state_t      checked_state;
+  logic [48:0] checked_payload;
+
   always @(posedge aclk) begin
     if (!axi_reset && write_handshake) begin
       assert ({request_write, request_address, request_data, request_strobe} == {1'b1, s_axi_awaddr, s_axi_wdata, s_axi_wstrb});
@@ -179,9 +184,11 @@ module axi_slave (
     if (!axi_reset && read_handshake) begin
       assert ({request_write, request_address} == {1'b0, s_axi_araddr});
     end
-    if ($past(state) != IDLE) begin
-      assert ($stable({request_write, request_address, request_data, request_strobe}));
+    if (checked_state != IDLE) begin
+      assert ({request_write, request_address, request_data, request_strobe} == checked_payload);
     end
+    checked_state <= state;
+    checked_payload <= {request_write, request_address, request_data, request_strobe};
   end
 
 endmodule

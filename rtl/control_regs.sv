@@ -326,11 +326,15 @@ module control_regs
 
   // INVARIANTS
   // The payload is read on the clk edge after the toggle's aclk edge and must
-  // not have moved at that aclk edge (multicycle paths from axi_slave).
+  // not have moved at that aclk edge (multicycle paths from axi_slave). The
+  // previous edge's payload is kept for the check alone.
+  logic [48:0] checked_payload;
+
   always @(posedge clk) begin
     if (request_pending && !reset_window) begin
-      assert ($stable({request_write, request_address, request_data, request_strobe}));
+      assert ({request_write, request_address, request_data, request_strobe} == checked_payload);
     end
+    checked_payload <= {request_write, request_address, request_data, request_strobe};
   end
 
   // Job settings never move while a job runs.
