@@ -114,7 +114,9 @@ the interface specification. No requirement was eased.
      - minor
      - ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not registered
        at the tile boundary.
-     - Scan shift simulation, not built yet.
+     - Scan shift simulation (``scripts/scan_shift_check.py``): SCAN PASS on
+       the tile's 2 chains and the top's 17 chains (runs ``tile-main4`` and
+       ``top-final``).
    * - R10
      - A readout held by a stall is written into the FIFO on every frozen
        cycle.

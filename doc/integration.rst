@@ -6,16 +6,15 @@ times beside its routing columns. Each copy contains eight hardened multiplier
 tiles (``mlp_tile``) and fifteen SRAM macros, and it talks to the fabric only
 through the connection block on its west edge.
 
-The block is not signed off. No level has passed sign-off yet, the hand-off
-views below have not been built from a routed database, and every size and
-delay in these notes is an estimate from the plan.
+The tile (``mlp_tile``) is signed off. The top is not: the README lists its
+open items, and figures below name the run that gave them.
 
 
 Placement
 ---------
 
-- The outline is a tall rectangle of about 198 x 494 um (est.), close to 1:2.5,
-  to match the column pitch.
+- The outline is a tall rectangle of 186.9 x 460.9 um (run ``top-final``),
+  1:2.47, to match the column pitch. Each tile is 124.4 x 36.2 um.
 - The block is placed with its west edge against the fabric's connection
   block. Where the connection block is on the east side, the block is placed
   MY, which keeps the north-to-south pin order.
@@ -136,22 +135,20 @@ are part of the block's hierarchy and are delivered for reference.
      - Timing models at the SS and FF corners, written from the routed
        level, one corner at a time
    * - Vt report
-     - Share of SLVT, LVT and RVT cells at each level, with WNS and TNS before
-       and after leakage recovery
+     - Share of SLVT, LVT and RVT cells at each level, from
+       ``scripts/vt_mix.tcl`` in ``make signoff``. No leakage recovery has
+       been run.
 
 Timing and power figures that involve the SRAMs rest on the kit's abstract
 SRAM model and are estimates.
 
 
-Not yet signed off
-------------------
+Open items
+----------
 
-Everything above is planned and nothing is signed off. In particular:
-
-- Both levels have been synthesized and placed, but neither has been routed,
-  and no hand-off view has been built.
-- The outline, utilization, pin positions, power and drop figures are
-  estimates that the first runs will replace.
-- The scan shift simulation is not built yet.
-- Hand-off, if it happens before sign-off passes, goes from the best routed
-  database, and the README then states that the block is not signed off.
+- The top's whole sign-off run and its open items are in the README and in
+  ``signoff/pending``. Hand-off goes from the best routed database, and the
+  README states that the block is not signed off.
+- The top's clock tree leaves about 120 ps of spread between its registers at
+  SS (run ``top-final``), so the chip should not rely on skew inside the block
+  beyond what the Liberty views give.

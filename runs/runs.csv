@@ -33,3 +33,6 @@ top-final,mlp_top,9acea7f,place,0.0,0.0,,,,,"request payload multicycle RTL; on 
 tile-main4,mlp_tile,11f2c83,place,0.0,0.0,,,,,"setup margin 15 ps for repair"
 tile-main4,mlp_tile,11f2c83,global route,0.0,0.0,,0,,,"after the global-route repair with 15 ps margin"
 tile-main4,mlp_tile,11f2c83,detailed route,+15.5,0,+11.4 (FF),0,0,2597,"whole sign-off SIGNOFF PASS (26 checks); power 8.07 mW; 83,014 um of wire; scan shift simulation passes on both 610-flop chains"
+top-final,mlp_top,1f7362d,cts,,,,,,,"after the post-tree repair: clk skew 117.3 ps at SS (464 to 581 ps), aclk 7.5 ps; 2548 hold buffers; 38 taps within -15 to +32 ps"
+top-final,mlp_top,1f7362d,global route,-15.3,-413,-96.1 (FF),0,,,"hold repair could not mend scan paths between register groups"
+top-final,mlp_top,1f7362d,detailed route,-62.8,-364,-45.4 (FF),0,0,45041,"flow extraction; 554,948 um of wire; design area includes SRAMs and tiles"

@@ -33,11 +33,13 @@ run_check scan_top python3 scripts/scan_shift_check.py --netlist "$TOP_RUN/6_fin
   --model rtl/macro/fakeregfile_128x64.sv --out "$LOGS/scan_top"
 
 # FLAT TIMING
-# Both levels' final netlists with sign-off's extraction of each corner. Shift
-# mode is left to sign-off, because plain sta leaves the registers behind
-# the clock gates untimed there.
-for corner in slow typical fast; do
-  spef=$(dict=(slow SS typical TT fast FF); for ((i = 0; i < 6; i += 2)); do [ "${dict[$i]}" = "$corner" ] && echo "${dict[$((i + 1))]}"; done)
+# Both levels' final netlists with sign-off's extraction of each corner, at
+# SS and FF, where the top's sign-off writes parasitics. Shift mode is left
+# to sign-off, because plain sta leaves the registers behind the clock gates
+# untimed there.
+for corner in slow fast; do
+  spef=SS
+  [ "$corner" = fast ] && spef=FF
   run_check "flat_$corner" scripts/flat_timing.sh -top mlp_top -netlist "$TOP_SIGNOFF/layout/final.v" \
     -spef "$TOP_SIGNOFF/parasitics/$spef.spef" -sdc constraints/mlp_top.sdc \
     -block mlp_tile "$TILE_SIGNOFF/layout/final.v" "$TILE_SIGNOFF/parasitics/$spef.spef" \

@@ -99,3 +99,10 @@ reason = "asynchronous reset pins, each taken in by a two-flop synchronizer on i
 patch = "tests/faults/result_valid_without_reset.patch"
 command = "scripts/reset_x_check.sh"
 says = "XCHECK FAIL"
+
+# The slave answers only OKAY (00) and SLVERR (10), so bit 0 of both
+# response fields is tied low.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY or SLVERR only, whose low bit is 0"

@@ -11,71 +11,149 @@ per cycle.
 
 ![mlp_top placed](runs/images/mlp_top.png)
 
-The picture shows the placed top (run `top-main`): the SRAMs in two
+The picture shows the placed top (run `top-final`): the SRAMs in two
 sub-columns of the west spine, the eight tiles in one column east of it, and
 the top's own cells in green. `make pictures` draws it from the run database.
 
-The block is **not signed off**. Both levels are synthesized, scan-stitched
-and placed at 889 ps within the placement goal. The tile is routed to GDS
-and its whole sign-off run is OPEN: it meets setup at every corner and passes
-DRC, LVS and equivalence, while two scan-input paths miss hold by up to
-8.6 ps and the power and IR checks do not run yet (`signoff/pending`). The
-top has not been routed, and has had no whole sign-off run.
+The tile is **signed off**: its whole sign-off run (`tile-main4`) ends
+SIGNOFF PASS. The block as a whole is **not signed off**. The top (`top-final`)
+is routed to GDS with no router violation, and its whole sign-off run passes
+LVS, routing, equivalence of the functional logic, gate simulation, power and
+IR, but misses setup by up to 62.8 ps and hold by up to 45.4 ps, with 117 ps of
+clock spread between its own registers. Every miss stands in
+`signoff/pending` with its figure (see "Open items").
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1f7362d. Later changes to it go through an ECO.
+The sizes below are computed by `scripts/utilization.tcl` from the frozen
+netlist (`1_synth.odb` of runs `tile-main4` and `top-final`) at the
+specification's starting utilization, counting the SRAMs and tiles in the top.
+
+| Level | Netlist | Utilization | Core (um) | Die (um) | Width over height |
+|---|---|---|---|---|---|
+| `mlp_tile` | 17,882 cells, 2,317 um2 | 58% | 119.34 x 33.48 (3,996 um2) | 121.50 x 35.64 | 3.57 |
+| `mlp_top` | 18,700 cells, 2,691 um2, 8 tiles and 15 SRAMs (40,224 um2) | 52% | 181.66 x 454.41 (82,546 um2) | 185.98 x 458.73 | 0.40 (1:2.5) |
+
+The flow sizes each core from its scan netlist, which is a little larger:
+the runs have a tile of 124.4 x 36.2 um and a top of 186.9 x 460.9 um.
 
 Targets and results
 -------------------
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| int8 throughput | 96 MAC per cycle | 96 | top bench, `test=workload` | 35c5e43 |
-| Read address to accumulator | at most 12 cycles | 10 | top bench, measured at the ports | 35c5e43 |
-| Bench, top and tile | pass | 11 of 11 and 8 of 8 runs pass | `signoff run --only lock,design,bench` | 35c5e43 |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | `--only mutants` | 35c5e43 |
-| Mutants caught, tile | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `--only mutants` | 35c5e43 |
-| Coverage, both levels | 90% lines and branches | 100% and 100% | `--only coverage` | 35c5e43 |
-| Tile size | about 24,000 cells | 17,882 cells, 2,317 um2 at synthesis (26% under) | `tile-main2`, `runs/synthesis_size.rst` | f8f2f2f |
-| Top size (own logic) | about 14,000 cells | 18,648 cells at synthesis (33% over) | `top-main` | 6dc53f2 |
-| Placed WNS at SS, tile | no worse than -44 ps | 0.0 ps (TNS 0) | `tile-main2`, placement | f8f2f2f |
-| Placed WNS at SS, top | no worse than -44 ps | -1.4 ps (TNS -1.5 ps), on the routed tile's views | `top-main`, placement | 6dc53f2 |
-| Global-route WNS at SS, tile | 0 ps | 0.0 ps (TNS 0) | `tile-main2`, global route | f8f2f2f |
-| Routed setup at SS, tile | 0 ps | +0.45 ps (TNS 0), 0 router violations | `tile-main2`, extracted, one corner a session | f8f2f2f |
-| Routed hold at FF, tile | 0 ps | -10.6 ps on two `scan_in` paths, every other path met | `tile-main2`, extracted | f8f2f2f |
-| Outline | tile at 58%, top at 52%, top about 1:2.5 | tile 124.4 x 36.2 um (58.9%), top 188.0 x 463.6 um (52.0%, 1:2.47) | `tile-main2`, `top-main`, floorplan | f8f2f2f |
-| Channels between tiles | at most 12 um | 10.6 um | floorplan check, `top-main` | 6dc53f2 |
-| Vt mix per level | SLVT at most 32%, RVT at least 30% | tile 15.4% SLVT and 69.6% RVT routed; top 6.5% and 49.2% placed | `scripts/vt_mix.tcl` on `tile-main2` and `top-main` | f8f2f2f, 6dc53f2 |
-| Static IR drop, sum of levels | at most 3% | not run | | |
-| Setup and hold, every mode and corner | met | not run | | |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass (DRC, LVS, equivalence, gate simulation, mutants, coverage, setup at every corner), open: power, ir, parasitics, hold on two scan inputs | whole `signoff run` of `tile-main2`, `runs/signoff.csv` | f8f2f2f |
-| Sign-off, top | SIGNOFF PASS | not run; the landing checks give SIGNOFF PARTIAL | `make test` | |
+| int8 throughput | 96 MAC per cycle | 96 | top bench, `test=workload` | 1f7362d |
+| Read address to accumulator | at most 12 cycles | 10 | top bench, measured at the ports | 1f7362d |
+| Bench, top and tile | pass | 12 of 12 and 8 of 8 runs pass | `signoff run --only lock,design,bench`, whole tile run | 1f7362d |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 100% and 100% | `--only mutants` | 1f7362d |
+| Mutants caught, tile | 26 of 30, 14 of 20 control | pass (survivor 17 in `mlp_tile.sv`, a constant bit in the reset term of `partial_pass_first`) | whole tile run | f8f2f2f |
+| Coverage, both levels | 90% lines and branches | 100% and 100% | `--only coverage` | 1f7362d |
+| Tile size | about 24,000 cells | 17,882 cells, 2,317 um2 at synthesis (26% under) | `tile-main4`, `runs/synthesis_size.rst` | f8f2f2f |
+| Top size (own logic) | about 14,000 cells | 18,700 cells at synthesis (34% over) | `top-final` | 1f7362d |
+| Setup at SS, tile | 0 ps | +15.5 ps | whole sign-off run of `tile-main4` | 11f2c83 |
+| Hold at every corner, tile | 0 ps | +11.4 ps | whole sign-off run of `tile-main4` | 11f2c83 |
+| Power, tile | within the static IR limit | 8.07 mW on the tile bench | whole sign-off run of `tile-main4` | 11f2c83 |
+| Clock skew at SS, top | no limit beyond the port checks | 117 ps over the top's `clk` registers (464 to 581 ps) | `top-final`, after the tree | 11f2c83 |
+| Outline | tile at 58%, top at 52%, top about 1:2.5 | tile 124.4 x 36.2 um, top 186.9 x 460.9 um (1:2.47) | `tile-main4`, `top-final` | 1f7362d |
+| Vt mix per level | SLVT at most 32%, RVT at least 30% | tile 16.2% SLVT and 69.2% RVT; top 5.7% SLVT and 61.8% RVT, both routed | `scripts/vt_mix.tcl` on `tile-main4` and `top-final` | 1f7362d |
+| Scan shift | every chain shifts | tile: 2 chains of 610 flops pass | `scripts/scan_shift_check.py` on `tile-main4` | 11f2c83 |
+| Sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks | whole `signoff run` of `tile-main4`, `runs/signoff.csv` | 11f2c83 |
+| Setup at SS, top | 0 ps | -62.8 ps, 53 of 14,900 endpoints (result FIFO output and read data) | whole sign-off run of `top-final` | 1f7362d |
+| Hold at every corner, top | 0 ps | -45.4 ps at FF, 17 endpoints (scan paths between register groups) | whole sign-off run of `top-final` | 1f7362d |
+| Static IR drop, top | at most 2% (3% with the tile) | 1.49% (VDD), 1.45% (VSS), fed over its M9 straps | whole sign-off run of `top-final` | 1f7362d |
+| Power, top | 2 mW per SRAM assumed | 133 mW with eight tiles and fifteen SRAMs | whole sign-off run of `top-final` | 1f7362d |
+| Routing, top | 0 violations, signals to M7, M8 and M9 for power | 0 router violations, 554,948 um of wire, none on M8 or M9 | `top-final` | 1f7362d |
+| Flat timing across the hierarchy | met | setup -62.8 ps at SS, hold -45.4 ps at FF (func mode) | `scripts/flat_timing.sh` on the sign-off runs' netlists and parasitics | 1f7362d |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, including DRC, LVS, routing, power, IR, gate simulation, levels and faults; failed: equiv, rtl, structure, macros, slack, clocks, electrical (see "Open items") | whole `signoff run` of `top-final`, `runs/signoff.csv` | 1f7362d |
 
 Using it
 --------
 
 The project needs the machine's `signoff` command (the project's sign-off,
 installed in `/opt/signoff`), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys
-with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3
-with pytest.
+with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout
+and Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
 | `make test` | The landing checks: model and own-check tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile flow through placement, `signoff run --early` at both levels, the floorplan check and the four-state reset check |
-| `make tile-place`, `make top-place` | The flow of one level through placement (`TILE_VARIANT` and `TOP_VARIANT` name the run folder) |
-| `make tile-route`, `make top-route` | The flow through detailed routing |
-| `make views` | GDS, LEF, netlist, SPEF, SDC and SS and FF Liberty of both levels into `build/views/` |
+| `make signoff` | From a clean checkout: both levels to GDS, their views, a whole `signoff run` of each level and `scripts/own_checks.sh` |
+| `make tile-finish`, `make top-finish` | The flow of one level to GDS (`TILE_VARIANT` and `TOP_VARIANT` name the run folder; stages `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route` stop earlier) |
+| `make views` | GDS, LEF, netlist, SPEF, SDC and Liberty of both levels into `build/views/`, each corner written in a session of its own |
+| `make tile-eco`, `make top-eco` | Setup and hold repair on a routed run (`flow/scripts/eco.tcl`); see "Open items" |
 | `make pictures` | The floorplan pictures in `runs/images` |
 
-`build/` is the flow's work area and is never committed. There is no
-`make signoff` target yet, since neither level has been routed to a final
-database from the current RTL.
+`build/` is the flow's work area and is never committed.
 
-Own checks, for what `signoff` does not measure: `scripts/vt_mix.tcl` (Vt mix
-of a database), `scripts/ir_sum.py` (sum of the two levels' static drops,
-tested in `tests/test_ir_sum.py`), `scripts/reset_x_check.sh` (four-state
-Icarus simulation in which no control output is unknown after reset, seen to
-fail with the planted fault in `tests/faults`), and `scripts/check_floorplan.tcl`
-(utilization, pin sides and layers, macro orientation, channels, scan chains
-and routing layers of a placed database). The scan shift simulation and flat
-timing across the hierarchy are not written yet.
+The project's own checks cover what `signoff` does not measure. Each is seen
+to fail on a bad input in `tests/`:
+
+| Script | Check |
+|---|---|
+| `scripts/scan_shift_check.py` | Flushes every scan chain of a level's netlist in Icarus and compares each output with its input delayed by the chain's length and polarity |
+| `scripts/flat_timing.sh` | Flat setup and hold across the hierarchy in OpenSTA, with each tile's parasitics read under its instance, and the clock spread over all registers |
+| `scripts/current_sum.py` | The top's total power equals its own cells, the fifteen SRAMs and eight tiles (design review S1) |
+| `scripts/ir_sum.py` | The tile's and the top's static drops add to at most 3% |
+| `scripts/utilization.tcl` | Utilization and outline of a level, and its size at the starting utilization |
+| `scripts/vt_mix.tcl` | Vt mix of a database |
+| `scripts/reset_x_check.sh` | Four-state Icarus simulation in which no control output is unknown after reset |
+| `scripts/check_floorplan.tcl` | Utilization, pin sides and layers, macro orientation, channels, scan chains and routing layers of a placed database |
+
+Results of the own checks on the final runs (`tile-main4`, `top-final`),
+each run by hand with the commands in `scripts/own_checks.sh`:
+
+| Check | Result |
+|---|---|
+| Scan shift, tile | SCAN PASS: 2 chains of 610 flops, no mismatch or unknown |
+| Scan shift, top | SCAN PASS: 17 chains, 16 through the tiles (961 or 962 flops each) and the `aclk` chain (95 flops), no mismatch or unknown |
+| Flat timing | FLAT FAIL: setup -62.8 ps and hold -17.0 ps at SS, hold -45.4 ps at FF, on the top's own paths; no net without parasitics |
+| Utilization | tile 55.7% of its core from the frozen netlist (limit 58%), top 51.5% (limit 52%) |
+| Vt mix | tile 16.2% SLVT, 69.2% RVT; top 5.7% SLVT, 61.8% RVT (routed) |
+| Four-state reset | XCHECK PASS, and it catches the planted fault |
+| Total current (S1) and IR sum | not run on the final top yet |
+
+Flat timing covers the func mode at SS and FF. The shift mode is left to
+sign-off, because plain OpenSTA leaves the registers behind the clock gates
+untimed with `scan_en` held at 1 (the gate's CLK to GCLK arc has a condition
+that case analysis turns off), and TT is left out because the top's sign-off
+writes parasitics for SS and FF only.
+
+Open items
+----------
+
+The top's misses, each in `signoff/pending` with its figure:
+
+- Timing: setup -62.8 ps (53 endpoints), hold -45.4 ps (17 endpoints), one
+  scan output -28.8 ps, 65 pins over the slew limit, clock slew up to 176 ps
+  at TT and port-register skew up to 58.6 ps. They share one cause: the top's
+  tree leaves 117 ps between its registers at SS. The tree builder puts every
+  clock gate on its macro tree, and `flow/scripts/post_cts.tcl` brings the
+  gated groups, tiles and SRAM gates back to one mean arrival, but not the
+  spread inside the builder's register tree (`runs/top_clock_tree.rst`,
+  `runs/top_final.rst`).
+- The top was placed on the tile LEF of an earlier tile run (the ECO copy of
+  run `main3`). Its Vt-layer obstructions differ from the signed-off `main4`'s
+  LEF, so `macros` fails until the top is placed again on `main4`'s views.
+- Two failures of the run are answered in `signoff/mlp_top.toml` after it and
+  have not been through a run yet: the constant low bit of `s_axi_bresp` and
+  `s_axi_rresp` (an `[[allow]]`), and the tiles' `scan_in` pins, which the
+  scan chains rewire (added to `[[inserted]]` ports).
+- The ECO stage (`make tile-eco`, `make top-eco`) does not work yet. Its
+  threshold-voltage swaps lost the wires of the 19 nets they touched on the
+  tile, and it now stops with FLW-0956 rather than write such a database
+  (`runs/tile_main4.rst`).
+- The locked cell limits are twice the requirements' estimates
+  (`locked_planned_size` in `signoff/pending`).
+
+Known weaknesses:
+
+- The top's post-tree repair adds about 2,500 hold buffers, mostly on scan
+  paths, because the chains are stitched by placement and not by clock branch.
+- The multiplier repeats the carry-save tree's helper functions.
+- The assertions behind the AXI4-Lite multicycle paths report nothing when a
+  run makes no request, and no run is checked for that.
 
 Contents
 --------
@@ -87,8 +165,8 @@ Contents
 | `model/` | Bit-exact reference model in Python, with its tests |
 | `constraints/` | SDC of each level, for the functional and scan shift modes |
 | `flow/` | ORFS configuration and Tcl hooks of each level |
-| `signoff/` | Sign-off configurations and the specification's locked limits |
+| `signoff/` | Sign-off configurations, the specification's locked limits and the pending list |
 | `scripts/` | Own checks that `signoff` does not make |
-| `tests/` | Cases and planted faults of the own checks |
+| `tests/` | Tests, cases and planted faults of the own checks |
 | `doc/` | Specification (`plan.rst`), interface, integration notes and design review |
 | `runs/` | Table of runs, run records, report excerpts and layout pictures |
