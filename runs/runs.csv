@@ -36,3 +36,4 @@ tile-main4,mlp_tile,11f2c83,detailed route,+15.5,0,+11.4 (FF),0,0,2597,"whole si
 top-final,mlp_top,1f7362d,cts,,,,,,,"after the post-tree repair: clk skew 117.3 ps at SS (464 to 581 ps), aclk 7.5 ps; 2548 hold buffers; 38 taps within -15 to +32 ps"
 top-final,mlp_top,1f7362d,global route,-15.3,-413,-96.1 (FF),0,,,"hold repair could not mend scan paths between register groups"
 top-final,mlp_top,1f7362d,detailed route,-62.8,-364,-45.4 (FF),0,0,45041,"flow extraction; 554,948 um of wire; design area includes SRAMs and tiles"
+top-final,mlp_top,1f7362d,sign-off,-62.8,-364,-45.4 (FF),0,0,4472,"whole run SIGNOFF OPEN, 24 checks pass (DRC, LVS, routing, structure, power 133.2 mW, IR 1.49%, gate simulation, levels, faults); open equiv and rtl (tool rows), macros, slack, clocks, electrical; current sum and IR sum pass; scan shift passes on 17 chains"

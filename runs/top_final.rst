@@ -111,3 +111,27 @@ Of its failures:
   shift simulation of all 17 chains in their place.
 - ``macros``, ``slack``, ``clocks`` and ``electrical`` are the misses listed
   in ``signoff/pending`` with their figures.
+
+The second whole run, with those changes (``--record``), ended::
+
+   PASS  structure    7 of 7 items passed
+   PASS  drc          3 of 3 items passed, 1764 s
+   PASS  levels       1 of 1 items passed
+   PASS  faults       1 of 1 items passed
+   SIGNOFF OPEN mlp_top (not signed off): 24 passed; open: equiv, rtl, macros,
+   slack, clocks, electrical
+
+The project's own checks on the two runs' outputs:
+
+- ``scripts/current_sum.py``: the top's 133.2 mW equals its own cells
+  (14.66 mW), the fifteen SRAMs (24 mW from their Liberty and the 2 mW
+  allowance each) and eight tiles of 8.067 mW, to within 0.15% in both IR
+  solutions (CURRENT PASS).
+- ``scripts/ir_sum.py``: tile 0.36% and top 1.49%, 1.85% in all (IR PASS).
+- ``scripts/scan_shift_check.py``: all 17 chains of the routed top shift, 16
+  of them through a tile (961 or 962 flops) and the ``aclk`` chain (95
+  flops), with no mismatch or unknown (SCAN PASS, 27 minutes in Icarus).
+- ``scripts/flat_timing.sh`` (func mode): setup -62.8 ps and hold -17.0 ps at
+  SS, hold -45.4 ps at FF (FLAT FAIL), on the paths the top's sign-off names.
+  Per tile, the registers' mean arrival at SS runs from 483.3 ps (tile 3) to
+  557.7 ps (tile 4) against 511.2 ps for the top's own registers.

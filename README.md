@@ -13,15 +13,17 @@ per cycle.
 
 The picture shows the placed top (run `top-final`): the SRAMs in two
 sub-columns of the west spine, the eight tiles in one column east of it, and
-the top's own cells in green. `make pictures` draws it from the run database.
+the top's own cells in green. `make pictures` draws it from the run database,
+and `make top-image` and `make tile-image` draw the routed levels
+(`runs/images/mlp_top_routed.png`, `runs/images/mlp_tile_routed.png`).
 
 The tile is **signed off**: its whole sign-off run (`tile-main4`) ends
 SIGNOFF PASS. The block as a whole is **not signed off**. The top (`top-final`)
 is routed to GDS with no router violation, and its whole sign-off run passes
 LVS, routing, equivalence of the functional logic, gate simulation, power and
 IR, but misses setup by up to 62.8 ps and hold by up to 45.4 ps, with 117 ps of
-clock spread between its own registers. Every miss stands in
-`signoff/pending` with its figure (see "Open items").
+clock spread between its own registers. Its run ends SIGNOFF OPEN: every miss
+stands in `signoff/pending` with its figure (see "Open items").
 
 RTL freeze
 ----------
@@ -66,7 +68,7 @@ Targets and results
 | Power, top | 2 mW per SRAM assumed | 133 mW with eight tiles and fifteen SRAMs | whole sign-off run of `top-final` | 1f7362d |
 | Routing, top | 0 violations, signals to M7, M8 and M9 for power | 0 router violations, 554,948 um of wire, none on M8 or M9 | `top-final` | 1f7362d |
 | Flat timing across the hierarchy | met | setup -62.8 ps at SS, hold -45.4 ps at FF (func mode) | `scripts/flat_timing.sh` on the sign-off runs' netlists and parasitics | 1f7362d |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, including DRC, LVS, routing, power, IR, gate simulation, levels and faults; failed: equiv, rtl, structure, macros, slack, clocks, electrical (see "Open items") | whole `signoff run` of `top-final`, `runs/signoff.csv` | 1f7362d |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, including DRC, LVS, routing, structure, power, IR, gate simulation, levels and faults; open: equiv, rtl, macros, slack, clocks, electrical (see "Open items") | whole `signoff run` of `top-final`, `runs/signoff.csv` | 1f7362d |
 
 Using it
 --------
@@ -112,7 +114,8 @@ each run by hand with the commands in `scripts/own_checks.sh`:
 | Utilization | tile 55.7% of its core from the frozen netlist (limit 58%), top 51.5% (limit 52%) |
 | Vt mix | tile 16.2% SLVT, 69.2% RVT; top 5.7% SLVT, 61.8% RVT (routed) |
 | Four-state reset | XCHECK PASS, and it catches the planted fault |
-| Total current (S1) and IR sum | not run on the final top yet |
+| Total current (S1) | CURRENT PASS: the top's 133.2 mW equals its own cells (14.7 mW), the SRAMs (24 mW and the 2 mW allowance each) and eight tiles (64.5 mW) |
+| IR sum | IR PASS: tile 0.36% and top 1.49%, 1.85% against 3% |
 
 Flat timing covers the func mode at SS and FF. The shift mode is left to
 sign-off, because plain OpenSTA leaves the registers behind the clock gates
@@ -136,10 +139,12 @@ The top's misses, each in `signoff/pending` with its figure:
 - The top was placed on the tile LEF of an earlier tile run (the ECO copy of
   run `main3`). Its Vt-layer obstructions differ from the signed-off `main4`'s
   LEF, so `macros` fails until the top is placed again on `main4`'s views.
-- Two failures of the run are answered in `signoff/mlp_top.toml` after it and
-  have not been through a run yet: the constant low bit of `s_axi_bresp` and
-  `s_axi_rresp` (an `[[allow]]`), and the tiles' `scan_in` pins, which the
-  scan chains rewire (added to `[[inserted]]` ports).
+- `equiv` and `rtl` compare the tiles' 16 `scan_in` pins, which the scan
+  chains rewire, with the RTL. `[[inserted]]` takes only the top's own ports,
+  so these stand as `tool:` rows, with the scan shift simulation of all 17
+  chains in their place. The constant low bit of `s_axi_bresp` and
+  `s_axi_rresp` is listed under `[[allow]]`, since the slave answers only
+  OKAY and SLVERR.
 - The ECO stage (`make tile-eco`, `make top-eco`) does not work yet. Its
   threshold-voltage swaps lost the wires of the 19 nets they touched on the
   tile, and it now stops with FLW-0956 rather than write such a database
