@@ -1,9 +1,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 # Run folders, named as in runs/runs.csv: main4 is the tile of the frozen
-# RTL and final the top built on its routed views.
+# RTL and cts2 the top built on its routed views (run final used the tree of
+# commit a94431b).
 TILE_VARIANT ?= main4
-TOP_VARIANT ?= final
+TOP_VARIANT ?= cts2
 
 BUILD_DIR := $(CURDIR)/build/flow
 VIEWS_DIR := $(CURDIR)/build/views
@@ -27,7 +28,7 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mlp_top/config.mk \
 TILE_RESULTS := $(BUILD_DIR)/mlp_tile/results/asap7/mlp_tile/$(TILE_VARIANT)
 TOP_RESULTS := $(BUILD_DIR)/mlp_top/results/asap7/mlp_top/$(TOP_VARIANT)
 
-.PHONY: tile-image top-image views tile-views top-views tile-place-views top-netlist pictures tile-eco top-eco signoff
+.PHONY: top-leaves tile-image top-image views tile-views top-views tile-place-views top-netlist pictures tile-eco top-eco signoff
 .PHONY: all tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-finish tile-step \
   top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-step check-floorplan test clean-tile clean-top
 
@@ -168,6 +169,17 @@ tile-image:
 top-image:
 	$(call layout_image,$(TOP_RESULTS),$(BUILD_DIR)/mlp_top/reports/asap7/mlp_top/$(TOP_VARIANT),$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/mlp_tile.lef,800,1900)
 
+# CLOCK LEAVES
+# Every clock leaf of a top stage with its gate, registers and arrival at
+# the slow corner (flow/scripts/clock_leaves.tcl), summed up by
+# scripts/leaves_summary.py.
+LEAVES_STAGE ?= 4_cts
+
+top-leaves:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_leaves.tcl LEAVES_SOURCE=$(LEAVES_STAGE) \
+	  LEAVES_OUT=$(CURDIR)/build/leaves_$(TOP_VARIANT)_$(LEAVES_STAGE).tsv RUN_LOG_NAME_STEM=leaves_$(LEAVES_STAGE)
+	python3 scripts/leaves_summary.py build/leaves_$(TOP_VARIANT)_$(LEAVES_STAGE).tsv
+
 # CHECKS
 # PICTURES
 # The floorplan pictures in runs/images: die, tiles, SRAMs and cells of a
@@ -198,18 +210,22 @@ test:
 # ECO
 # A scripted stage on a routed run, against its extracted wires, in a copy
 # of the run folder (VARIANT_eco) whose final report and GDS are then made
-# again. Setup is repaired by threshold-voltage swaps and hold by buffers.
-# The swaps lose the wires of the nets they touch, which the stage does not
-# yet route again, so it stops with an error rather than write such a
-# database (runs/tile_main4.rst), and no signed-off run has used it.
+# again (flow/scripts/eco.tcl). Setup is repaired by swapping the cells of
+# the failing paths to SLVT, which keeps every wire. Hold and slew are
+# repaired by buffers and resizing, whose cells are legalised among locked
+# cells and routed incrementally, with the wires of the nets they touch
+# destroyed first.
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
+ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+ECO_SLEW_MARGIN ?= 10
 
 define level_eco
 	rm -rf $(1)_eco
 	cp -r $(1) $(1)_eco
 	$(2) FLOW_VARIANT=$(3)_eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	  RUN_LOG_NAME_STEM=6_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 	$(2) FLOW_VARIANT=$(3)_eco do-6_final.sdc do-6_report do-gds
 endef
 

@@ -119,3 +119,56 @@ registers at the west edge whose buffer is 131 ps behind its neighbours:
 
 The run ``final`` (commit 9acea7f RTL) uses the c5 scheme on the placement
 of the frozen RTL.
+
+Third round: taps that load the tree, and a second pass
+--------------------------------------------------------
+
+The checkout of commit a94431b was built again from an empty folder
+(``make signoff``, run ``final``, on the views of tile run ``main4``). Its
+tree step reported::
+
+   [INFO FLW-0943] clk at slow: register arrival mean 556.9 ps, from 496.0 to 614.3 ps, skew 118.3 ps.
+
+although the gated groups had been brought within 14 ps of 505.7 ps a few
+steps before (FLW-0952). ``flow/scripts/clock_leaves.tcl`` lists every clock
+leaf of a stage with its gate, register count and arrival. On the tree
+step's database (clock wires on M5, as in the tree) it gave the free
+registers a mean of 565.5 ps, the gated groups means from 513 to 610 ps, and
+the tiles' clock pins 14 to 72 ps later than their targets. Every group had
+moved later after it was balanced, by different amounts.
+
+Cause: each tap buffer stood at the pin it drives, so the long wire from the
+tree net to a tile or SRAM gate loaded that net. Tiles and SRAM gates were
+tapped on nets close to the root (``delaynet_14_clk`` took three tiles and an
+SRAM gate), so every register below them arrived later, by as much as the
+wires added.
+
+Fix, in ``flow/scripts/post_cts.tcl`` (run ``cts2``, the same placement):
+
+- the tap buffer, now the largest of ``CTS_BUF_LIST``, stands beside the tree
+  buffer whose net it taps, so that the long wire loads the tap;
+- after the taps, the groups are balanced once more and each tap that the new
+  mean leaves early gets delay buffers (FLW-0962); one left late is reported
+  (FLW-0961).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - clk at SS after the tree
+     - Setup after the tree's repair
+     - Setup / hold after global route repair
+   * - final (a94431b flow)
+     - mean 556.9 ps, 496.0 to 614.3 ps, skew 118.3 ps
+     - -42.8 ps
+     - -14.7 ps / -37.8 ps (TNS -53 ps)
+   * - cts2
+     - mean 536.3 ps, 501.6 to 577.8 ps, skew 76.2 ps
+     - -21.1 ps
+     - +0.1 ps / -53.0 ps (TNS -180 ps)
+
+In the second pass, two taps stayed late: ``g_tile[5]`` (368.4 ps against
+340.3 ps) and one SRAM write clock (547.2 ps against 534.4 ps). At the fast
+corner the spread is 59.5 ps (final: 79.6 ps), since the groups are balanced
+at the slow corner alone and the gates' delay buffers scale with the corner
+while the long leaf wires do not.

@@ -10,7 +10,7 @@ related_clocks = [["clk", "aclk"]]
 # placed tile with -D tile_views=build/views/mlp_tile_placed.
 [vars]
 tile_views = "build/views/mlp_tile"
-run = "final"
+run = "cts2"
 
 # The flow's run folder (TOP_VARIANT of the Makefile).
 [files]

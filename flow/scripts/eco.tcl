@@ -7,35 +7,103 @@ set_propagated_clock [all_clocks]
 # PARASITICS
 # The run's own extraction. extract_parasitics would drop the wires' patches
 # from the database that is written here, so it is not called.
-read_spef $::env(RESULTS_DIR)/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
 # SETUP
-# Setup is repaired by swapping threshold voltage alone. The flavours share
-# their layout, so the routing stays as it is.
-# The global router must be loaded to follow a change of master, but it is
-# not closed here, since closing it would rip the detailed wires of every net
-# that a swapped cell touches (19 opens in a trial on the tile).
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap \
-  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
+# Setup is repaired by swapping the threshold voltage of the cells on the
+# failing paths to the fastest flavour. The flavours share their layout and
+# pins, so dbInst swapMaster keeps every wire, and no net is routed again.
+# No global router is loaded while this runs.
+proc faster_master {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base flavour]} { return NULL }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+}
+
+set margin $::env(ECO_SETUP_MARGIN)
+set swaps 0
+for {set round 0} {$round < 20} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $margin -sort_by_slack]
+  if {![llength $ends]} break
+  # The paths are read in full before any swap, which invalidates them.
+  # Their pins run from the endpoint back through the clock tree, whose
+  # cells are left as they are.
+  set names {}
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {[sta::is_clock $pin]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL"} { dict set names [[$iterm getInst] getName] 1 }
+    }
+  }
+  set swapped 0
+  foreach name [dict keys $names] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {[$inst isFixed]} continue
+    set faster [faster_master [$inst getMaster]]
+    if {$faster eq "NULL"} continue
+    $inst swapMaster $faster
+    incr swapped
+  }
+  incr swaps $swapped
+  utl::info FLW 957 [format "ECO setup round %d: %d paths within the margin, %d cells swapped, worst setup %.1f ps." \
+    $round [llength $ends] $swapped [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  if {!$swapped} break
+}
+utl::info FLW 958 "ECO: $swaps cells swapped to the fastest flavour."
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
 # HOLD
-# Only a hold miss brings new cells. Only they and resized cells may move:
+# Only a hold or slew miss brings new cells. Only they and resized cells may move:
 # every other cell is locked while they are legalised, and the nets whose
 # pins changed are routed again.
 set block [ord::get_db_block]
-if {[sta::worst_slack_cmd min] < 0.0} {
+set slew_misses [sta::max_slew_violation_count]
+utl::info FLW 964 "ECO: $slew_misses pins over their slew limit."
+if {[sta::worst_slack_cmd min] < 0.0 || $slew_misses > 0} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  global_route -start_incremental
   remove_fillers
+  # Slew on the extracted wires: the flow repaired it on its global route,
+  # so a few long nets end over the limit once routed.
+  if {$slew_misses > 0} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
     -max_buffer_percent 5 -verbose
+
+  # Endpoints that the repair leaves (RSZ-0064) get delay buffers of their
+  # own at the endpoint pin, one a round, while the endpoint keeps its setup
+  # margin.
+  set delays 0
+  for {set round 0} {$round < 8} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_HOLD_MARGIN)]
+    set names {}
+    foreach end $ends {
+      lappend names [get_full_name [[$end vertex] pin]]
+    }
+    set inserted 0
+    foreach name $names {
+      set pin [sta::find_pin $name]
+      if {[get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN) + 15} continue
+      insert_buffer -load_pins [list $pin] -buffer_cell $::env(ECO_HOLD_BUFFER) \
+        -buffer_name eco_hold_[incr delays]
+      incr inserted
+    }
+    if {!$inserted} break
+    estimate_parasitics -global_routing
+    utl::info FLW 963 [format "ECO hold round %d: %d delay buffers at endpoints, worst hold %.1f ps." \
+      $round $inserted [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  }
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -78,11 +146,13 @@ if {[sta::worst_slack_cmd min] < 0.0} {
   global_connect
   check_placement
 } else {
-  utl::info FLW 953 "ECO: hold is met, so no cell is added and no net is routed again."
+  utl::info FLW 953 "ECO: hold and slew are met, so no cell is added and no net is routed again."
 }
 # UNROUTED NETS
-# A swap loses the wires of the nets on the swapped cell, so a signal net
-# with two or more pins and no wire stops the stage.
+# An earlier version swapped cells through repair_timing inside an
+# incremental global route, which lost the wires of the nets on the swapped
+# cells (19 nets on tile run main3). A signal net with two or more pins and
+# no wire still stops the stage.
 set unrouted {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
