@@ -1,10 +1,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 # Run folders, named as in runs/runs.csv: main4 is the tile of the frozen
-# RTL and cts2 the top built on its routed views (run final used the tree of
-# commit a94431b).
+# RTL and final the top built on its routed views. The top is signed off
+# after the ECO stage, in the copy final_eco.
 TILE_VARIANT ?= main4
-TOP_VARIANT ?= cts2
+TOP_VARIANT ?= final
 
 BUILD_DIR := $(CURDIR)/build/flow
 VIEWS_DIR := $(CURDIR)/build/views
@@ -141,8 +141,8 @@ $(TOP_RESULTS)/6_final.gds:
 tile-views: $(TILE_RESULTS)/6_final.gds
 	$(call level_views,$(TILE_RESULTS),$(TILE_VIEWS),$(TILE_ORFS),slow typical fast,mlp_tile)
 
-top-views: $(TOP_RESULTS)/6_final.gds
-	$(call level_views,$(TOP_RESULTS),$(TOP_VIEWS),$(TOP_ORFS),slow fast,mlp_top)
+top-views: $(TOP_RESULTS)_eco/6_final.gds
+	$(call level_views,$(TOP_RESULTS)_eco,$(TOP_VIEWS),$(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT)_eco,slow fast,mlp_top)
 
 views: tile-views top-views
 
@@ -167,7 +167,7 @@ tile-image:
 	$(call layout_image,$(TILE_RESULTS),$(BUILD_DIR)/mlp_tile/reports/asap7/mlp_tile/$(TILE_VARIANT),,2400,760)
 
 top-image:
-	$(call layout_image,$(TOP_RESULTS),$(BUILD_DIR)/mlp_top/reports/asap7/mlp_top/$(TOP_VARIANT),$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/mlp_tile.lef,800,1900)
+	$(call layout_image,$(TOP_RESULTS)_eco,$(BUILD_DIR)/mlp_top/reports/asap7/mlp_top/$(TOP_VARIANT)_eco,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/mlp_tile.lef,800,1900)
 
 # CLOCK LEAVES
 # Every clock leaf of a top stage with its gate, registers and arrival at
@@ -211,21 +211,24 @@ test:
 # A scripted stage on a routed run, against its extracted wires, in a copy
 # of the run folder (VARIANT_eco) whose final report and GDS are then made
 # again (flow/scripts/eco.tcl). Setup is repaired by swapping the cells of
-# the failing paths to SLVT, which keeps every wire. Hold and slew are
-# repaired by buffers and resizing, whose cells are legalised among locked
+# the failing paths to SLVT, which keeps every wire. Registers far from
+# their clock leaf buffer get a buffer of their own, and hold and slew are
+# repaired by buffers and resizing. The new cells are legalised among locked
 # cells and routed incrementally, with the wires of the nets they touch
 # destroyed first.
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 ECO_SLEW_MARGIN ?= 10
+ECO_LEAF_REACH ?= 30
 
 define level_eco
 	rm -rf $(1)_eco
 	cp -r $(1) $(1)_eco
 	$(2) FLOW_VARIANT=$(3)_eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+	  ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	  ECO_LEAF_REACH=$(ECO_LEAF_REACH)
 	$(2) FLOW_VARIANT=$(3)_eco do-6_final.sdc do-6_report do-gds
 endef
 
@@ -250,8 +253,8 @@ signoff:
 	$(MAKE) top-views
 	failed=0; \
 	signoff run signoff/mlp_tile.toml -D run=$(TILE_VARIANT) -j $(SIGNOFF_JOBS) || failed=1; \
-	signoff run signoff/mlp_top.toml -D run=$(TOP_VARIANT) -j $(SIGNOFF_JOBS) || failed=1; \
-	TILE_VARIANT=$(TILE_VARIANT) TOP_VARIANT=$(TOP_VARIANT) scripts/own_checks.sh || failed=1; \
+	signoff run signoff/mlp_top.toml -D run=$(TOP_VARIANT)_eco -j $(SIGNOFF_JOBS) || failed=1; \
+	TILE_VARIANT=$(TILE_VARIANT) TOP_VARIANT=$(TOP_VARIANT)_eco scripts/own_checks.sh || failed=1; \
 	exit $$failed
 
 clean-tile:

@@ -143,13 +143,13 @@ tapped on nets close to the root (``delaynet_14_clk`` took three tiles and an
 SRAM gate), so every register below them arrived later, by as much as the
 wires added.
 
-Fix, in ``flow/scripts/post_cts.tcl`` (run ``cts2``, the same placement):
+Trial ``cts2`` (the same placement; code in commit 8c47669, since reverted):
 
-- the tap buffer, now the largest of ``CTS_BUF_LIST``, stands beside the tree
-  buffer whose net it taps, so that the long wire loads the tap;
-- after the taps, the groups are balanced once more and each tap that the new
-  mean leaves early gets delay buffers (FLW-0962); one left late is reported
-  (FLW-0961).
+- the tap buffer, the largest of ``CTS_BUF_LIST``, stood beside the tree
+  buffer whose net it taps, so that the long wire loaded the tap;
+- after the taps, the groups were balanced once more and each tap that the
+  new mean left early got delay buffers (FLW-0962); one left late was
+  reported (FLW-0961).
 
 .. list-table::
    :header-rows: 1
@@ -158,17 +158,35 @@ Fix, in ``flow/scripts/post_cts.tcl`` (run ``cts2``, the same placement):
      - clk at SS after the tree
      - Setup after the tree's repair
      - Setup / hold after global route repair
+     - Setup / hold, routed (flow extraction)
    * - final (a94431b flow)
      - mean 556.9 ps, 496.0 to 614.3 ps, skew 118.3 ps
      - -42.8 ps
      - -14.7 ps / -37.8 ps (TNS -53 ps)
+     - -36.1 ps / -14.6 ps
    * - cts2
      - mean 536.3 ps, 501.6 to 577.8 ps, skew 76.2 ps
      - -21.1 ps
      - +0.1 ps / -53.0 ps (TNS -180 ps)
+     - -57.6 ps / -40.5 ps
+   * - cts3 (cts2 and ``CTS_CLUSTER_DIAMETER`` 20)
+     - mean 570.3 ps, 482.2 to 601.4 ps, skew 119.2 ps
+     - not read
+     - not run
+     - not run
 
-In the second pass, two taps stayed late: ``g_tile[5]`` (368.4 ps against
-340.3 ps) and one SRAM write clock (547.2 ps against 534.4 ps). At the fast
-corner the spread is 59.5 ps (final: 79.6 ps), since the groups are balanced
-at the slow corner alone and the gates' delay buffers scale with the corner
-while the long leaf wires do not.
+In the second pass of cts2, two taps stayed late: ``g_tile[5]`` (368.4 ps
+against 340.3 ps) and one SRAM write clock (547.2 ps against 534.4 ps).
+
+Once routed, cts2 was worse than final. Its worst setup path runs from
+``u_result_unit.beat[0]`` to ``result_data[75]``: the launching register's
+leaf was reached through two tree stages of 87 and 89 ps at SS
+(``clkbuf_4_12_0_clk_regs``, ``clkbuf_leaf_9_clk_regs``), whose long wires
+the tree had been built for with M5's resistance, and its worst hold path
+(``bias[271]/SI``, -40.5 ps at FF) ends on a free leaf behind a 96 ps stage
+at FF. What the tree's estimate and the routed wires give differs by more
+than the spread that the second pass removed, so the flow stays at commit
+a94431b's tree, and the misses are left to the ECO stage. cts3 spread its
+registers as widely as final (its clustering took groups of 20 within
+20 um, against the builder's own choice of 10 within 50 um) and was not
+routed.

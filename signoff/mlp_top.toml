@@ -10,9 +10,10 @@ related_clocks = [["clk", "aclk"]]
 # placed tile with -D tile_views=build/views/mlp_tile_placed.
 [vars]
 tile_views = "build/views/mlp_tile"
-run = "cts2"
+run = "final_eco"
 
-# The flow's run folder (TOP_VARIANT of the Makefile).
+# The run folder that is signed off: the ECO copy of TOP_VARIANT of the
+# Makefile.
 [files]
 synth = "build/flow/mlp_top/results/asap7/mlp_top/$run/1_2_yosys.v"
 odb = "build/flow/mlp_top/results/asap7/mlp_top/$run/6_final.odb"

@@ -6,7 +6,9 @@ set_propagated_clock [all_clocks]
 
 # PARASITICS
 # The run's own extraction. extract_parasitics would drop the wires' patches
-# from the database that is written here, so it is not called.
+# from the database that is written here, so it is not called, and no
+# estimate replaces it: the nets that the ECO makes or changes are timed
+# without their new wires until the final report extracts them.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
@@ -59,19 +61,95 @@ report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
 # HOLD
-# Only a hold or slew miss brings new cells. Only they and resized cells may move:
+# Only a hold or slew miss, or a far register group, brings new cells. Only they and resized cells may move:
 # every other cell is locked while they are legalised, and the nets whose
 # pins changed are routed again.
 set block [ord::get_db_block]
+
+# LONG CLOCK LEAVES
+# The tree builder left a few leaves whose registers lie 60 to 100 um apart,
+# and their far clock pins see up to 190 ps of slew at TT on the routed
+# wires (run final). Registers more than ECO_LEAF_REACH um from their leaf
+# buffer are gathered in groups of at most that diameter, and each group
+# gets a clock buffer of its own at its centre, driven from the same leaf.
+proc far_clock_groups {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {$::env(ECO_LEAF_REACH) * $dbu}]
+  set groups {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUFx* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {DFF|SDF} [[$inst getMaster] getName]]} continue
+      lassign [$inst getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} { lappend far [list $iterm $x $y] }
+    }
+    while {[llength $far]} {
+      lassign [lindex $far 0] first first_x first_y
+      set group {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink iterm x y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $reach} { lappend group $sink } else { lappend rest $sink }
+      }
+      lappend groups [list $net $group]
+      set far $rest
+    }
+  }
+  return $groups
+}
+
+proc split_clock_group {net group index} {
+  set xs {}
+  set ys {}
+  foreach sink $group {
+    lassign $sink iterm x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  set buffer [odb::dbInst_create [ord::get_db_block] $master eco_clock_$index]
+  $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+    [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create [ord::get_db_block] eco_clock_net_$index]
+  $leaf setSigType CLOCK
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} { $pin connect $net }
+    if {[$pin isOutputSignal]} { $pin connect $leaf }
+  }
+  foreach sink $group {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+}
+
+set far_groups [far_clock_groups]
+utl::info FLW 965 "ECO: [llength $far_groups] groups of registers lie beyond $::env(ECO_LEAF_REACH) um of their clock leaf buffer."
 set slew_misses [sta::max_slew_violation_count]
 utl::info FLW 964 "ECO: $slew_misses pins over their slew limit."
-if {[sta::worst_slack_cmd min] < 0.0 || $slew_misses > 0} {
+if {[sta::worst_slack_cmd min] < 0.0 || $slew_misses > 0 || [llength $far_groups]} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
   remove_fillers
+  set index 0
+  foreach entry $far_groups {
+    lassign $entry net group
+    split_clock_group $net $group [incr index]
+  }
+  if {$index} {
+    utl::info FLW 966 [format "ECO: %d clock buffers added at far register groups, worst setup %.1f ps, worst hold %.1f ps." \
+      $index [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  }
   # Slew on the extracted wires: the flow repaired it on its global route,
   # so a few long nets end over the limit once routed.
   if {$slew_misses > 0} {
@@ -100,7 +178,6 @@ if {[sta::worst_slack_cmd min] < 0.0 || $slew_misses > 0} {
       incr inserted
     }
     if {!$inserted} break
-    estimate_parasitics -global_routing
     utl::info FLW 963 [format "ECO hold round %d: %d delay buffers at endpoints, worst hold %.1f ps." \
       $round $inserted [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   }
@@ -139,6 +216,14 @@ if {[sta::worst_slack_cmd min] < 0.0 || $slew_misses > 0} {
     }
   }
   utl::info FLW 950 "ECO: $added cells added, [dict size $touched] nets rerouted."
+  # ECO_PREVIEW = 1 stops here, before detailed routing, and writes no
+  # database.
+  if {[info exists ::env(ECO_PREVIEW)] && $::env(ECO_PREVIEW)} {
+    report_worst_slack -min -digits 1
+    report_worst_slack -max -digits 1
+    utl::info FLW 967 "ECO preview: [sta::max_slew_violation_count] slew misses; no database written."
+    exit
+  }
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
@@ -146,7 +231,7 @@ if {[sta::worst_slack_cmd min] < 0.0 || $slew_misses > 0} {
   global_connect
   check_placement
 } else {
-  utl::info FLW 953 "ECO: hold and slew are met, so no cell is added and no net is routed again."
+  utl::info FLW 953 "ECO: hold and slew are met and no register lies far from its clock leaf, so no cell is added and no net is routed again."
 }
 # UNROUTED NETS
 # An earlier version swapped cells through repair_timing inside an

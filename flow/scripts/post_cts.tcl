@@ -72,45 +72,28 @@ proc mean_of {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# A breadth-first walk down a clock net through its buffers, those whose
-# names match skip left out: the buffers passed, each with its output pin,
-# and the other input pins reached.
-proc tree_walk {root skip} {
-  set buffers {}
-  set sinks {}
-  set nets [list $root]
+# The registers and clock gates that a net reaches through buffers, as pin names.
+proc clock_loads {net} {
+  set registers {}
+  set gates {}
+  set nets [list $net]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match BUFx* [[$inst getMaster] getName]] && ![regexp $skip [$inst getName]]} {
+      set master [[$inst getMaster] getName]
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[string match BUFx* $master]} {
         foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend buffers [list $inst $output]
-            lappend nets [$output getNet]
-          }
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
         }
-      } else {
-        lappend sinks $iterm
+      } elseif {[string match ICG* $master]} {
+        lappend gates $inst
+      } elseif {[regexp {DFF|SDF} $master]} {
+        lappend registers $pin_name
       }
-    }
-  }
-  return [list $buffers $sinks]
-}
-
-# The registers and clock gates that a net reaches through buffers, as pin names.
-proc clock_loads {net} {
-  set registers {}
-  set gates {}
-  foreach iterm [lindex [tree_walk $net {^$}] 1] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      lappend gates $inst
-    } elseif {[regexp {DFF|SDF} $master]} {
-      lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
   return [list $registers $gates]
@@ -149,57 +132,61 @@ proc delay_net {net_name index} {
     -buffer_name ${net_name}_delay_[incr ::gate_delays]
 }
 
-# One pass over a clock's groups: the free registers and each gate's
-# registers, each brought up to the latest group's mean.
-proc balance_groups {clock_name} {
-  set root [[[ord::get_db_block] findBTerm $clock_name] getNet]
-  lassign [clock_loads $root] free gates
-  set register_root [[ord::get_db_block] findNet ${clock_name}_regs]
-  if {$register_root eq "NULL"} {
-    utl::error FLW 951 "The tree of $clock_name has no register root ${clock_name}_regs."
-  }
-  set groups [list [list free $free [list delay_net ${clock_name}_regs]]]
-  foreach gate $gates {
-    set registers [lindex [clock_loads [[$gate findITerm GCLK] getNet]] 0]
-    if {![llength $registers]} continue
-    lappend groups [list [$gate getName] $registers [list delay_gate $gate]]
-  }
-  set target -1e30
-  foreach group $groups {
-    set target [expr {max($target, [mean_of [pin_arrivals [lindex $group 1] $clock_name]])}]
-  }
-  foreach group $groups {
-    lassign $group name pins insert
-    lassign [delay_until $pins $clock_name $target $insert] count mean
-    if {$count} {
-      utl::info FLW 952 [format "%s: %d delay buffers, %d registers now at %.1f ps against %.1f ps." \
-        $name $count [llength $pins] $mean $target]
-    }
-  }
-}
-
 set ::gate_delays 0
-proc balance_gates {} {
-  if {[info exists ::env(CTS_BALANCE_GATES)] && $::env(CTS_BALANCE_GATES)} {
-    foreach clock_name $::env(CTS_BALANCE_GATES_CLOCKS) {
-      balance_groups $clock_name
+if {[info exists ::env(CTS_BALANCE_GATES)] && $::env(CTS_BALANCE_GATES)} {
+  foreach clock_name $::env(CTS_BALANCE_GATES_CLOCKS) {
+    set root [[[ord::get_db_block] findBTerm $clock_name] getNet]
+    lassign [clock_loads $root] free gates
+    set register_root [[ord::get_db_block] findNet ${clock_name}_regs]
+    if {$register_root eq "NULL"} {
+      utl::error FLW 951 "The tree of $clock_name has no register root ${clock_name}_regs."
+    }
+    set groups [list [list free $free [list delay_net ${clock_name}_regs]]]
+    foreach gate $gates {
+      set registers [lindex [clock_loads [[$gate findITerm GCLK] getNet]] 0]
+      if {![llength $registers]} continue
+      lappend groups [list [$gate getName] $registers [list delay_gate $gate]]
+    }
+    set target -1e30
+    foreach group $groups {
+      set target [expr {max($target, [mean_of [pin_arrivals [lindex $group 1] $clock_name]])}]
+    }
+    foreach group $groups {
+      lassign $group name pins insert
+      lassign [delay_until $pins $clock_name $target $insert] count mean
+      if {$count} {
+        utl::info FLW 952 [format "%s: %d delay buffers, %d registers now at %.1f ps against %.1f ps." \
+          $name $count [llength $pins] $mean $target]
+      }
     }
   }
 }
-balance_gates
 
 # TAPS
 # Each pin is driven by a buffer of its own from the tree net whose arrival
 # best fits its target less the delay of that buffer and its wire, with
-# distance weighed at 0.5 ps per micron. The buffer (the largest of
-# CTS_BUF_LIST) stands beside the tree buffer that drives that net, so that
-# the long wire to the pin loads the tap and not the tree: in run final, taps
-# placed at the pins loaded nets near the root and moved every register of
-# the tree 50 ps later, after the gated groups had been balanced. That delay is taken as 20 ps at
+# distance weighed at 0.5 ps per micron. That delay is taken as 20 ps at
 # first and then as measured, and the tap is chosen again while the pin is
 # late. Delay buffers follow while they bring it nearer.
 proc tree_drivers {root} {
-  return [lindex [tree_walk $root {^(clock_tap|gate_delay|tap_delay)}] 0]
+  set found {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUFx* [[$inst getMaster] getName]] || [regexp {^(clock_tap|gate_delay|tap_delay)} [$inst getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found [list $inst $output]
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
 }
 
 # The tree's arrivals are measured once for each clock, since a tap moves
@@ -224,14 +211,14 @@ proc tap_pin {iterm net measured target excluded} {
     if {$candidate_net in $excluded} continue
     lassign [$buffer getLocation] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    lappend candidates [list $candidate_net $arrival $distance $x $y]
+    lappend candidates [list $candidate_net $arrival $distance]
   }
   if {![llength $candidates]} {
     utl::error FLW 948 "No tree buffer drives $clock."
   }
 
   set index [incr ::tap_count]
-  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
   set buffer [odb::dbInst_create [ord::get_db_block] $master clock_tap_$index]
   $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
@@ -249,21 +236,19 @@ proc tap_pin {iterm net measured target excluded} {
     set best ""
     set best_cost 1e30
     foreach candidate $candidates {
-      lassign $candidate candidate_net arrival distance x y
+      lassign $candidate candidate_net arrival distance
       if {$candidate_net in $tried} continue
       set cost [expr {abs($target - $arrival - $extra) + 0.5 * $distance}]
       if {$cost < $best_cost} {
         set best_cost $cost
         set best $candidate_net
         set best_arrival $arrival
-        set best_location [list $x $y]
       }
     }
     if {$best eq ""} break
     lappend tried $best
     $tap_input disconnect
     $tap_input connect $best
-    $buffer setLocation {*}$best_location
     estimate_parasitics -placement
     set arrival [mean_of [pin_arrivals $measured $clock]]
     set extra [expr {$arrival - $best_arrival}]
@@ -326,7 +311,6 @@ if {[info exists ::env(CTS_LEAF_LIMIT)]} {
 
 # Macro pins and gates
 # The registers' mean is taken once for each clock, before the first tap.
-set ::tap_records {}
 foreach tap $taps {
   lassign $tap iterm net measured offset
   set clock [clock_of_net $net]
@@ -337,29 +321,6 @@ foreach tap $taps {
   lassign [tap_pin $iterm $net [list $measured] $target {}] tap delays arrival
   utl::info FLW 949 [format "%s: target %.1f ps, tapped at %s, %d delay buffers, arrival %.1f ps." \
     $measured $target $tap $delays $arrival]
-  lappend ::tap_records [list $iterm $clock $measured $offset]
-}
-
-# SECOND PASS
-# The taps still add a pin and a short wire to the nets they hang on, so
-# the groups are balanced once more, and each tap that the registers' new
-# mean leaves early gets delay buffers. A tap left late is reported.
-balance_gates
-foreach record $::tap_records {
-  lassign $record iterm clock measured offset
-  set target [expr {[mean_clock_arrival $clock slow] - $offset}]
-  set tapped_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  lassign [delay_until [list $measured] $clock $target \
-    [list apply {{pin index} {
-      insert_buffer -load_pins [list [get_pins $pin]] -buffer_cell $::env(CLOCK_BALANCE_BUFFER) \
-        -buffer_name tap_delay_[incr ::gate_delays]
-    }} $tapped_pin]] delays arrival
-  set message [format "%s: target %.1f ps, %d more delay buffers, arrival %.1f ps." $measured $target $delays $arrival]
-  if {$arrival > $target + $::env(CLOCK_BALANCE_TOLERANCE)} {
-    utl::warn FLW 961 "$message Late."
-  } else {
-    utl::info FLW 962 $message
-  }
 }
 
 # CLOCK BALANCE
