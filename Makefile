@@ -210,7 +210,9 @@ test:
 # ECO
 # A scripted stage on a routed run, against its extracted wires, in a copy
 # of the run folder (VARIANT_eco) whose final report and GDS are then made
-# again (flow/scripts/eco.tcl). Setup is repaired by swapping the cells of
+# again (flow/scripts/eco.tcl), in two rounds: the second works on the
+# first one's extraction, since the first times its new and changed nets
+# without wires. Setup is repaired by swapping the cells of
 # the failing paths to SLVT, which keeps every wire. Registers far from
 # their clock leaf buffer get a buffer of their own, and hold and slew are
 # repaired by buffers and resizing. The new cells are legalised among locked
@@ -225,11 +227,14 @@ ECO_LEAF_REACH ?= 30
 define level_eco
 	rm -rf $(1)_eco
 	cp -r $(1) $(1)_eco
-	$(2) FLOW_VARIANT=$(3)_eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-	  ECO_LEAF_REACH=$(ECO_LEAF_REACH)
-	$(2) FLOW_VARIANT=$(3)_eco do-6_final.sdc do-6_report do-gds
+	for round in 1 2; do \
+	  $(2) FLOW_VARIANT=$(3)_eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_eco_$$round ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	    ECO_LEAF_REACH=$(ECO_LEAF_REACH) || exit 1; \
+	  $(2) FLOW_VARIANT=$(3)_eco do-6_final.sdc do-6_report || exit 1; \
+	done
+	$(2) FLOW_VARIANT=$(3)_eco do-gds
 endef
 
 $(TILE_RESULTS)_eco/6_final.gds: $(TILE_RESULTS)/6_final.gds

@@ -37,3 +37,12 @@ top-final,mlp_top,1f7362d,cts,,,,,,,"after the post-tree repair: clk skew 117.3 
 top-final,mlp_top,1f7362d,global route,-15.3,-413,-96.1 (FF),0,,,"hold repair could not mend scan paths between register groups"
 top-final,mlp_top,1f7362d,detailed route,-62.8,-364,-45.4 (FF),0,0,45041,"flow extraction; 554,948 um of wire; design area includes SRAMs and tiles"
 top-final,mlp_top,1f7362d,sign-off,-62.8,-364,-45.4 (FF),0,0,4472,"whole run SIGNOFF OPEN, 24 checks pass (DRC, LVS, routing, structure, power 133.2 mW, IR 1.49%, gate simulation, levels, faults); open equiv and rtl (tool rows), macros, slack, clocks, electrical; current sum and IR sum pass; scan shift passes on 17 chains"
+tile-main4,mlp_tile,a94431b,sign-off,+15.5,0,+11.4 (FF),0,0,2597,"rebuilt by make signoff from a clean clone (tile 23 min to views): 83,014 um of wire and +15.48 ps as before; whole sign-off SIGNOFF PASS (27 checks)"
+top-final,mlp_top,a94431b,cts,-42.8,,,,,,"rebuilt by make signoff from a clean clone on main4's views: clk skew 118.3 ps at SS (496.0 to 614.3 ps); the groups balanced to 505.7 ps moved 30 to 100 ps later once tiles and SRAM gates were tapped"
+top-final,mlp_top,a94431b,global route,-14.7,-22,-37.8 (FF),0,,,"hold TNS -53 ps after repair"
+top-final,mlp_top,a94431b,detailed route,-36.1,-204,-14.6 (FF),0,0,,"557,718 um of wire; 195 hold endpoints miss at FF"
+top-final,mlp_top,a94431b,sign-off,-36.1,-204,-14.6 (FF),0,0,,"make signoff from a clean clone: SIGNOFF FAIL, 24 checks pass; failed macros and slack (pending rows of the last run that no longer fail) and record (figures moved from the recorded run); open equiv, rtl, clocks, electrical; own checks 8 of 10 pass, flat timing fails (setup -54.7 ps, hold -15.4 ps); 2 h 40 min in all"
+top-cts2,mlp_top,8c47669,cts,-21.1,,-39.6 (FF),,,,"taps beside the tree buffer and a second balancing pass: clk skew 76.2 ps at SS (501.6 to 577.8 ps)"
+top-cts2,mlp_top,8c47669,global route,+0.1,0,-53.0 (FF),0,,,"hold TNS -180 ps after repair"
+top-cts2,mlp_top,8c47669,detailed route,-57.6,-336,-40.5 (FF),0,0,,"561,091 um of wire; long tree wires up to 90 ps slower than estimated; reverted"
+top-cts3,mlp_top,8c47669,cts,,,,,,,"cts2 with CTS_CLUSTER_DIAMETER 20: clk skew 119.2 ps, aclk 12 ps off; not routed"

@@ -10,7 +10,7 @@ SCRIPT = ROOT / "scripts" / "flat_timing.sh"
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 SRAM_LIBERTY = PLATFORM / "lib" / "NLDM" / "fakeregfile_128x64.lib"
 HELPER = Path("/opt/signoff/sdc.tcl")
-TILE_RUN = ROOT / "build" / "flow" / "mlp_tile" / "results" / "asap7" / "mlp_tile" / "main2"
+TILE_RUN = ROOT / "build" / "flow" / "mlp_tile" / "results" / "asap7" / "mlp_tile" / "main4"
 
 missing_tools = [str(path) for path in (PLATFORM / "config.mk", SRAM_LIBERTY, HELPER) if not path.exists()]
 if shutil.which("sta") is None:
@@ -258,7 +258,7 @@ def test_timeout_fails(design):
     assert "FAIL func_slow: timed out" in result.stdout
 
 
-@pytest.mark.skipif(not (TILE_RUN / "6_final.spef").exists(), reason="no routed tile in build/ (run main2)")
+@pytest.mark.skipif(not (TILE_RUN / "6_final.spef").exists(), reason="no routed tile in build/ (run main4)")
 def test_routed_tile_fails_with_a_net_removed(tmp_path):
     text = (TILE_RUN / "6_final.spef").read_text()
     start = text.index("*D_NET", text.index("*D_NET") + 1)

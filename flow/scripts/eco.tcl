@@ -1,5 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
+# The flow's stages each bar these cells; without this, slew repair chose
+# HB1xp67 for a 28 fF load (652 ps of slew) in a trial on run final.
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
