@@ -46,3 +46,6 @@ top-cts2,mlp_top,8c47669,cts,-21.1,,-39.6 (FF),,,,"taps beside the tree buffer a
 top-cts2,mlp_top,8c47669,global route,+0.1,0,-53.0 (FF),0,,,"hold TNS -180 ps after repair"
 top-cts2,mlp_top,8c47669,detailed route,-57.6,-336,-40.5 (FF),0,0,,"561,091 um of wire; long tree wires up to 90 ps slower than estimated; reverted"
 top-cts3,mlp_top,8c47669,cts,,,,,,,"cts2 with CTS_CLUSTER_DIAMETER 20: clk skew 119.2 ps, aclk 12 ps off; not routed"
+top-final_eco,mlp_top,5496d86,eco round 1,-16.1,-37,-14.7 (FF),0,0,,"220 SLVT swaps, 34 clock buffers for far register groups, 38 slew buffers, 593 hold buffers; 558,167 um of wire; flow extraction"
+top-final_eco,mlp_top,5496d86,sign-off,-16.0,-37,-14.7 (FF),0,0,4474,"whole run with --record: SIGNOFF FAIL, 25 checks pass; clocks failed on a pending row that no longer failed (clock slew at TT now passes), then OPEN on port skew (81.0 ps) with --only clocks; open equiv and rtl (tool rows), slack, electrical (36 pins at SS); power 133.1 mW, IR 1.49%"
+top-final_eco2,mlp_top,5496d86,eco round 2,-8.0,,,,,,"36 more swaps, 64 hold and 4 slew buffers; detailed route stopped with DRT-1231 on an untouched net, then retried with that net's wires destroyed (FLW-0968)"

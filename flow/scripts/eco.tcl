@@ -228,8 +228,29 @@ if {[sta::worst_slack_cmd min] < 0.0 || $slew_misses > 0 || [llength $far_groups
     exit
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  # The router can stop with DRT-1231 on a pin that it finds no access
+  # point for, on a net that was not touched (round 2 on run final:
+  # u_result_unit.g_entry[0].packet[247]/D). The wires of that pin's net
+  # are destroyed too and the router runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![llength $pins] || $attempt >= 4} {
+      utl::error FLW 969 "ECO: detailed routing stopped on attempt $attempt: $message"
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} { utl::error FLW 970 "ECO: no instance for the pin $pin." }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      utl::info FLW 968 "ECO: $pin has no access point (attempt $attempt); the wires of [$net getName] are destroyed."
+    }
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement

@@ -15,15 +15,15 @@ The picture shows the placed top (run `top-final`): the SRAMs in two
 sub-columns of the west spine, the eight tiles in one column east of it, and
 the top's own cells in green. `make pictures` draws it from the run database,
 and `make top-image` and `make tile-image` draw the routed levels
-(`runs/images/mlp_top_routed.png`, `runs/images/mlp_tile_routed.png`).
+(`runs/images/mlp_top_routed.png` of `top-final_eco`,
+`runs/images/mlp_tile_routed.png` of `tile-main4`).
 
 The tile is **signed off**: its whole sign-off run (`tile-main4`) ends
-SIGNOFF PASS. The block as a whole is **not signed off**. The top (`top-final`)
-is routed to GDS with no router violation, and its whole sign-off run passes
-LVS, routing, equivalence of the functional logic, gate simulation, power and
-IR, but misses setup by up to 62.8 ps and hold by up to 45.4 ps, with 117 ps of
-clock spread between its own registers. Its run ends SIGNOFF OPEN: every miss
-stands in `signoff/pending` with its figure (see "Open items").
+SIGNOFF PASS, and did again when `make signoff` rebuilt it from a clean clone.
+The block as a whole is **not signed off**. The top (`top-final`, judged
+after the ECO stage as `top-final_eco`) is routed to GDS with no router
+violation; its whole sign-off run is given under "Targets and results" and
+every miss stands in `signoff/pending` with its figure (see "Open items").
 
 RTL freeze
 ----------
@@ -57,18 +57,22 @@ Targets and results
 | Setup at SS, tile | 0 ps | +15.5 ps | whole sign-off run of `tile-main4` | 11f2c83 |
 | Hold at every corner, tile | 0 ps | +11.4 ps | whole sign-off run of `tile-main4` | 11f2c83 |
 | Power, tile | within the static IR limit | 8.07 mW on the tile bench | whole sign-off run of `tile-main4` | 11f2c83 |
-| Clock skew at SS, top | no limit beyond the port checks | 117 ps over the top's `clk` registers (464 to 581 ps) | `top-final`, after the tree | 11f2c83 |
+| Clock skew at SS, top | no limit beyond the port checks | 118.3 ps over the top's `clk` registers (496.0 to 614.3 ps) after the tree; flat timing of the routed `top-final` reads 211.6 ps over all registers, tiles included | `top-final`, after the tree and `scripts/flat_timing.sh` | a94431b |
+| Clock slew at TT, top | at most 60 ps at register clock pins | passes (run `top-final`: 191.5 ps at 32 pins, before the ECO stage's buffers for far register groups) | whole sign-off run of `top-final_eco` | 5496d86 |
+| Port-register skew, top | within 44.45 ps of the mean | 81.0 ps at SS, 12 of 281 port registers over (`u_result_unit.level[1]`) | whole sign-off run of `top-final_eco` | 5496d86 |
+| Data slew, top | at most 320 ps | 36 pins over at SS (SRAM write gates' outputs, worst 412.5 ps), 3 at TT and FF | whole sign-off run of `top-final_eco` | 5496d86 |
 | Outline | tile at 58%, top at 52%, top about 1:2.5 | tile 124.4 x 36.2 um, top 186.9 x 460.9 um (1:2.47) | `tile-main4`, `top-final` | 1f7362d |
 | Vt mix per level | SLVT at most 32%, RVT at least 30% | tile 16.2% SLVT and 69.2% RVT; top 5.7% SLVT and 61.8% RVT, both routed | `scripts/vt_mix.tcl` on `tile-main4` and `top-final` | 1f7362d |
 | Scan shift | every chain shifts | tile: 2 chains of 610 flops pass | `scripts/scan_shift_check.py` on `tile-main4` | 11f2c83 |
-| Sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks | whole `signoff run` of `tile-main4`, `runs/signoff.csv` | 11f2c83 |
-| Setup at SS, top | 0 ps | -62.8 ps, 53 of 14,900 endpoints (result FIFO output and read data) | whole sign-off run of `top-final` | 1f7362d |
-| Hold at every corner, top | 0 ps | -45.4 ps at FF, 17 endpoints (scan paths between register groups) | whole sign-off run of `top-final` | 1f7362d |
-| Static IR drop, top | at most 2% (3% with the tile) | 1.49% (VDD), 1.45% (VSS), fed over its M9 straps | whole sign-off run of `top-final` | 1f7362d |
-| Power, top | 2 mW per SRAM assumed | 133 mW with eight tiles and fifteen SRAMs | whole sign-off run of `top-final` | 1f7362d |
-| Routing, top | 0 violations, signals to M7, M8 and M9 for power | 0 router violations, 554,948 um of wire, none on M8 or M9 | `top-final` | 1f7362d |
-| Flat timing across the hierarchy | met | setup -62.8 ps at SS, hold -45.4 ps at FF (func mode) | `scripts/flat_timing.sh` on the sign-off runs' netlists and parasitics | 1f7362d |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, including DRC, LVS, routing, structure, power, IR, gate simulation, levels and faults; open: equiv, rtl, macros, slack, clocks, electrical (see "Open items") | whole `signoff run` of `top-final`, `runs/signoff.csv` | 1f7362d |
+| Sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks (27 in the clean rebuild, which also ran `record`) | whole `signoff run` of `tile-main4`, `runs/signoff.csv` | 11f2c83, rebuilt at a94431b |
+| `make signoff` from a clean clone | runs end to end | ran in 2 h 40 min at 8 threads: tile PASS, top SIGNOFF FAIL (stale pending rows and figures that moved from the recorded run, besides the open misses), own checks 8 of 10 pass (flat timing fails) | clean clone of a94431b | a94431b |
+| Setup at SS, top | 0 ps | -16.0 ps, 4 of 14,900 endpoints (`result_ready` to `u_result_unit.level[1]`); -36.1 ps before the ECO stage | whole sign-off run of `top-final_eco` (first ECO round) | 5496d86 |
+| Hold at every corner, top | 0 ps | -14.7 ps at FF (5 endpoints), -11.3 ps at TT, -2.5 ps at SS; -14.6 ps at FF on 195 endpoints before the ECO stage | whole sign-off run of `top-final_eco` | 5496d86 |
+| Static IR drop, top | at most 2% (3% with the tile) | 1.49% (10.4 mV), fed over its M9 straps | whole sign-off run of `top-final_eco` | 5496d86 |
+| Power, top | 2 mW per SRAM assumed | 133.1 mW with eight tiles and fifteen SRAMs | whole sign-off run of `top-final_eco` | 5496d86 |
+| Routing, top | 0 violations, signals to M7, M8 and M9 for power | 0 router violations, 558,247 um of wire, none on M8 or M9 | `top-final_eco`, sign-off's `routing` | 5496d86 |
+| Flat timing across the hierarchy | met | setup -26.6 ps at SS (tile 6's `result_valid` to the result FIFO's entry gate; tile 6's registers arrive 36.6 ps after the top's mean), hold -2.5 ps at SS and -14.7 ps at FF (func mode) | `scripts/flat_timing.sh` on the sign-off runs' netlists and parasitics | 5496d86 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, including DRC, LVS, routing, structure, power, IR, gate simulation, levels and faults; open: equiv, rtl (tool rows), slack, electrical; `clocks` failed only because its clock slew row no longer failed (removed; `--only clocks` then OPEN on port skew) | whole `signoff run` of `top-final_eco` with `--record`, `runs/signoff.csv` | 5496d86 |
 
 Using it
 --------
@@ -81,10 +85,11 @@ and Python 3 with pytest.
 | Command | What it does |
 |---|---|
 | `make test` | The landing checks: model and own-check tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile flow through placement, `signoff run --early` at both levels, the floorplan check and the four-state reset check |
-| `make signoff` | From a clean checkout: both levels to GDS, their views, a whole `signoff run` of each level and `scripts/own_checks.sh` |
+| `make signoff` | From a clean checkout: both levels to GDS, the top's ECO stage (`top-final_eco`), their views, a whole `signoff run` of each level and `scripts/own_checks.sh`. It ran end to end from a clean clone of a94431b, before the ECO stage joined it |
 | `make tile-finish`, `make top-finish` | The flow of one level to GDS (`TILE_VARIANT` and `TOP_VARIANT` name the run folder; stages `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route` stop earlier) |
 | `make views` | GDS, LEF, netlist, SPEF, SDC and Liberty of both levels into `build/views/`, each corner written in a session of its own |
-| `make tile-eco`, `make top-eco` | Setup and hold repair on a routed run (`flow/scripts/eco.tcl`); see "Open items" |
+| `make tile-eco`, `make top-eco` | The ECO stage on a routed run, in a copy `VARIANT_eco` (`flow/scripts/eco.tcl`, `runs/top_eco.rst`): SLVT swaps on failing paths, a clock buffer for registers far from their leaf, slew and hold repair with incremental routing, in two rounds |
+| `make top-leaves` | Each clock leaf of a top stage with its gate and arrival (`flow/scripts/clock_leaves.tcl`, `scripts/leaves_summary.py`) |
 | `make pictures` | The floorplan pictures in `runs/images` |
 
 `build/` is the flow's work area and is never committed.
@@ -103,14 +108,14 @@ to fail on a bad input in `tests/`:
 | `scripts/reset_x_check.sh` | Four-state Icarus simulation in which no control output is unknown after reset |
 | `scripts/check_floorplan.tcl` | Utilization, pin sides and layers, macro orientation, channels, scan chains and routing layers of a placed database |
 
-Results of the own checks on the final runs (`tile-main4`, `top-final`),
-each run by hand with the commands in `scripts/own_checks.sh`:
+Results of the own checks on the final runs (`tile-main4`, `top-final_eco`,
+first ECO round), from `scripts/own_checks.sh`:
 
 | Check | Result |
 |---|---|
 | Scan shift, tile | SCAN PASS: 2 chains of 610 flops, no mismatch or unknown |
 | Scan shift, top | SCAN PASS: 17 chains, 16 through the tiles (961 or 962 flops each) and the `aclk` chain (95 flops), no mismatch or unknown |
-| Flat timing | FLAT FAIL: setup -62.8 ps and hold -17.0 ps at SS, hold -45.4 ps at FF, on the top's own paths; no net without parasitics |
+| Flat timing | FLAT FAIL: setup -26.6 ps and hold -2.5 ps at SS, hold -14.7 ps at FF; registers over all levels spread 228.9 ps at SS; no net without parasitics |
 | Utilization | tile 55.7% of its core from the frozen netlist (limit 58%), top 51.5% (limit 52%) |
 | Vt mix | tile 16.2% SLVT, 69.2% RVT; top 5.7% SLVT, 61.8% RVT (routed) |
 | Four-state reset | XCHECK PASS, and it catches the planted fault |
@@ -126,36 +131,48 @@ writes parasitics for SS and FF only.
 Open items
 ----------
 
-The top's misses, each in `signoff/pending` with its figure:
+The top's misses, each in `signoff/pending` with its figure from the whole
+sign-off run of `top-final_eco` (see "Targets and results"):
 
-- Timing: setup -62.8 ps (53 endpoints), hold -45.4 ps (17 endpoints), one
-  scan output -28.8 ps, 65 pins over the slew limit, clock slew up to 176 ps
-  at TT and port-register skew up to 58.6 ps. They share one cause: the top's
-  tree leaves 117 ps between its registers at SS. The tree builder puts every
-  clock gate on its macro tree, and `flow/scripts/post_cts.tcl` brings the
-  gated groups, tiles and SRAM gates back to one mean arrival, but not the
-  spread inside the builder's register tree (`runs/top_clock_tree.rst`,
-  `runs/top_final.rst`).
-- The top was placed on the tile LEF of an earlier tile run (the ECO copy of
-  run `main3`). Its Vt-layer obstructions differ from the signed-off `main4`'s
-  LEF, so `macros` fails until the top is placed again on `main4`'s views.
+- Timing, clock slew and port skew. They share one cause: the top's tree
+  spreads its registers over 118 ps at SS after the tree (flat timing of the
+  routed run: 211.6 ps over all registers, the latest top register at
+  704 ps against a mean of 536 ps, and tile 6's registers 35 ps after the
+  top's mean). The tree builder puts every clock gate on its macro tree,
+  and `flow/scripts/post_cts.tcl` brings the gated groups, tiles and SRAM
+  gates back to one mean arrival, but the long tree wires come out up to
+  90 ps slower once routed than the estimate they were balanced on. A trial
+  that balanced better after the tree (`cts2`, 76 ps) routed worse, and was
+  reverted (`runs/top_clock_tree.rst`). The ECO stage mends most of the rest
+  (`runs/top_eco.rst`).
+- The ECO stage's second round stopped on run `final` with DRT-1231 (a pin
+  without an access point, on a net that it had not touched). The stage now
+  destroys that net's wires and routes again, and a second round with that
+  change was running when this was written; `top-final_eco` holds the first
+  round only, so `make top-eco` (two rounds) does not rebuild it as it
+  stands.
 - `equiv` and `rtl` compare the tiles' 16 `scan_in` pins, which the scan
-  chains rewire, with the RTL. `[[inserted]]` takes only the top's own ports,
-  so these stand as `tool:` rows, with the scan shift simulation of all 17
-  chains in their place. The constant low bit of `s_axi_bresp` and
-  `s_axi_rresp` is listed under `[[allow]]`, since the slave answers only
-  OKAY and SLVERR.
-- The ECO stage (`make tile-eco`, `make top-eco`) does not work yet. Its
-  threshold-voltage swaps lost the wires of the 19 nets they touched on the
-  tile, and it now stops with FLW-0956 rather than write such a database
-  (`runs/tile_main4.rst`).
+  chains rewire, with the RTL. `[[inserted]]` takes only the top's own ports
+  (tried again with signoff 1.6d: the same 16 pins differ), so these stand
+  as `tool:` rows, with the scan shift simulation of all 17 chains in their
+  place. The constant low bit of `s_axi_bresp` and `s_axi_rresp` is listed
+  under `[[allow]]`, since the slave answers only OKAY and SLVERR.
 - The locked cell limits are twice the requirements' estimates
   (`locked_planned_size` in `signoff/pending`).
 
 Known weaknesses:
 
-- The top's post-tree repair adds about 2,500 hold buffers, mostly on scan
-  paths, because the chains are stitched by placement and not by clock branch.
+- The ECO stage times the nets that it makes or changes without parasitics
+  until the final report extracts them; the second round is there for that.
+  Its clock buffers for far register groups add up to 65 ps at FF to those
+  registers (run final), which the second round's hold repair has to mend.
+- The top's post-tree repair adds about 2,000 hold buffers, mostly on scan
+  paths, because the chains are stitched by placement and not by clock
+  branch.
+- `flow/scripts/post_cts.tcl` walks the clock tree in two near-copies
+  (`clock_loads` and `tree_drivers`); a merged walk was written and then
+  withdrawn with the trial's tree, so that the flow stays the one that built
+  run `final`.
 - The multiplier repeats the carry-save tree's helper functions.
 - The assertions behind the AXI4-Lite multicycle paths report nothing when a
   run makes no request, and no run is checked for that.
