@@ -62,8 +62,8 @@ Targets and results
 | Port-register skew, top | within 44.45 ps of the mean | 81.0 ps at SS, 12 of 281 port registers over (`u_result_unit.level[1]`) | whole sign-off run of `top-final_eco` | 5496d86 |
 | Data slew, top | at most 320 ps | 36 pins over at SS (SRAM write gates' outputs, worst 412.5 ps), 3 at TT and FF | whole sign-off run of `top-final_eco` | 5496d86 |
 | Outline | tile at 58%, top at 52%, top about 1:2.5 | tile 124.4 x 36.2 um, top 186.9 x 460.9 um (1:2.47) | `tile-main4`, `top-final` | 1f7362d |
-| Vt mix per level | SLVT at most 32%, RVT at least 30% | tile 16.2% SLVT and 69.2% RVT; top 5.7% SLVT and 61.8% RVT, both routed | `scripts/vt_mix.tcl` on `tile-main4` and `top-final` | 1f7362d |
-| Scan shift | every chain shifts | tile: 2 chains of 610 flops pass | `scripts/scan_shift_check.py` on `tile-main4` | 11f2c83 |
+| Vt mix per level | SLVT at most 32%, RVT at least 30% | tile 16.2% SLVT and 69.2% RVT; top 6.3% SLVT and 61.6% RVT after the ECO's swaps, both routed | `scripts/vt_mix.tcl` on `tile-main4` and `top-final_eco` | ada2a00 |
+| Scan shift | every chain shifts | tile: 2 chains of 610 flops pass; top: 17 chains pass, 16 through the tiles | `scripts/scan_shift_check.py` on `tile-main4` and `top-final_eco` | ada2a00 |
 | Sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks (27 in the clean rebuild, which also ran `record`) | whole `signoff run` of `tile-main4`, `runs/signoff.csv` | 11f2c83, rebuilt at a94431b |
 | `make signoff` from a clean clone | runs end to end | ran in 2 h 40 min at 8 threads: tile PASS, top SIGNOFF FAIL (stale pending rows and figures that moved from the recorded run, besides the open misses), own checks 8 of 10 pass (flat timing fails) | clean clone of a94431b | a94431b |
 | Setup at SS, top | 0 ps | -16.0 ps, 4 of 14,900 endpoints (`result_ready` to `u_result_unit.level[1]`); -36.1 ps before the ECO stage | whole sign-off run of `top-final_eco` (first ECO round) | 5496d86 |
@@ -114,12 +114,12 @@ first ECO round), from `scripts/own_checks.sh`:
 | Check | Result |
 |---|---|
 | Scan shift, tile | SCAN PASS: 2 chains of 610 flops, no mismatch or unknown |
-| Scan shift, top | SCAN PASS: 17 chains, 16 through the tiles (961 or 962 flops each) and the `aclk` chain (95 flops), no mismatch or unknown |
+| Scan shift, top | SCAN PASS: 17 chains, 16 through the tiles (961 or 962 flops each) and the `aclk` chain (95 flops), no mismatch or unknown, on the netlist after the ECO's hold buffers |
 | Flat timing | FLAT FAIL: setup -26.6 ps and hold -2.5 ps at SS, hold -14.7 ps at FF; registers over all levels spread 228.9 ps at SS; no net without parasitics |
 | Utilization | tile 55.7% of its core from the frozen netlist (limit 58%), top 51.5% (limit 52%) |
-| Vt mix | tile 16.2% SLVT, 69.2% RVT; top 5.7% SLVT, 61.8% RVT (routed) |
+| Vt mix | tile 16.2% SLVT, 69.2% RVT; top 6.3% SLVT, 61.6% RVT (routed, after the ECO) |
 | Four-state reset | XCHECK PASS, and it catches the planted fault |
-| Total current (S1) | CURRENT PASS: the top's 133.2 mW equals its own cells (14.7 mW), the SRAMs (24 mW and the 2 mW allowance each) and eight tiles (64.5 mW) |
+| Total current (S1) | CURRENT PASS: the top's 133.1 mW equals its own cells, the SRAMs (their Liberty power and the 2 mW allowance each) and eight tiles, +0.00% against the sum (IR solutions -0.10%) |
 | IR sum | IR PASS: tile 0.36% and top 1.49%, 1.85% against 3% |
 
 Flat timing covers the func mode at SS and FF. The shift mode is left to
