@@ -272,6 +272,10 @@ module mlp_top_tb;
 
   logic [1:0] previous_rresp;
 
+  int write_transfers = 0;                  // B handshakes at the ports
+
+  int read_transfers = 0;                   // R handshakes at the ports
+
   // RESULT STREAM MONITOR
   logic [511:0] expected [$];
 
@@ -390,6 +394,10 @@ module mlp_top_tb;
     endfunction
 
     static task automatic finish_run();
+      // payload assertions need a handshake
+      $display("AXI4-Lite: %0d writes and %0d reads completed", write_transfers, read_transfers);
+      if (write_transfers + read_transfers == 0)
+        fail("no AXI4-Lite transfer completed, so the request payload assertions checked nothing");
       if (failures == 0)
         $display("BENCH PASS");
       else
@@ -2635,6 +2643,10 @@ module mlp_top_tb;
       Bench::fail($sformatf("read response %b", s_axi_rresp));
     if (powered && s_axi_rvalid && s_axi_rresp === SLVERR && s_axi_rdata !== 32'd0)
       Bench::fail("SLVERR read data is not zero");
+    if (s_axi_bvalid && s_axi_bready)
+      write_transfers++;
+    if (s_axi_rvalid && s_axi_rready)
+      read_transfers++;
     previous_bvalid = s_axi_bvalid;
     previous_bready = s_axi_bready;
     previous_bresp = s_axi_bresp;
