@@ -210,28 +210,43 @@ test:
 # ECO
 # A scripted stage on a routed run, against its extracted wires, in a copy
 # of the run folder (VARIANT_eco) whose final report and GDS are then made
-# again (flow/scripts/eco.tcl), in two rounds: the second works on the
-# first one's extraction, since the first times its new and changed nets
-# without wires. Setup is repaired by swapping the cells of
-# the failing paths to SLVT, which keeps every wire. Registers far from
-# their clock leaf buffer get a buffer of their own, and hold and slew are
-# repaired by buffers and resizing. The new cells are legalised among locked
+# again (flow/scripts/eco.tcl). A clock stage comes first: registers far
+# from their clock leaf buffer get a buffer of their own, clock gates over
+# the slew bound a larger size, and leaf buffers whose port registers arrive
+# over ECO_PORT_SKEW ps after their clock's mean a driver higher up the
+# tree. ECO_ROUNDS timing rounds follow, each on the extraction of the
+# stage before, since a stage times its new and changed nets without wires.
+# Setup is repaired by swapping the cells of the failing paths to SLVT,
+# which keeps every wire, hold and slew by buffers and resizing, and hold
+# buffers with room to spare are taken off paths that miss setup. The nets
+# that the last detailed route left in violation are routed again. The new
+# cells are legalised among locked
 # cells and routed incrementally, with the wires of the nets they touch
-# destroyed first.
+# destroyed first. ECO_PORT_SKEW leaves 14 ps of the specification's
+# 44.45 ps (5% of the clk period) for the error of the prediction, and
+# ECO_PORT_SKIP names the ports whose registers sign-off's port skew leaves
+# out: the scan enable, which the functional mode holds at 0, and the
+# resets, which reach only their synchronizers under a max-delay bound.
+ECO_ROUNDS ?= 2
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 ECO_SLEW_MARGIN ?= 10
 ECO_LEAF_REACH ?= 30
+ECO_PORT_SKEW ?= 30
+ECO_PORT_SKIP ?= scan_en rst_n aresetn
+ECO_WIRE_DELAY ?= 0.6
 
 define level_eco
 	rm -rf $(1)_eco
 	cp -r $(1) $(1)_eco
-	for round in 1 2; do \
+	for round in clock $$(seq 1 $(ECO_ROUNDS)); do \
+	  stage=timing; [ $$round = clock ] && stage=clock; \
 	  $(2) FLOW_VARIANT=$(3)_eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
-	    RUN_LOG_NAME_STEM=6_eco_$$round ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    RUN_LOG_NAME_STEM=6_eco_$$round ECO_STAGE=$$stage ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-	    ECO_LEAF_REACH=$(ECO_LEAF_REACH) || exit 1; \
+	    ECO_LEAF_REACH=$(ECO_LEAF_REACH) ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_PORT_SKIP='$(ECO_PORT_SKIP)' \
+	    ECO_WIRE_DELAY=$(ECO_WIRE_DELAY) || exit 1; \
 	  $(2) FLOW_VARIANT=$(3)_eco do-6_final.sdc do-6_report || exit 1; \
 	done
 	$(2) FLOW_VARIANT=$(3)_eco do-gds

@@ -21,52 +21,51 @@ report_worst_slack -max -digits 1
 # SETUP
 # Setup is repaired by swapping the threshold voltage of the cells on the
 # failing paths to the fastest flavour. The flavours share their layout and
-# pins, so dbInst swapMaster keeps every wire, and no net is routed again.
-# No global router is loaded while this runs.
+# pins, so dbInst swapMaster keeps every wire, and no net is routed again
+# for it. The first pass runs before the incremental global route is
+# loaded; a second runs after hold repair, on the cells that it left slow.
 proc faster_master {master} {
   if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base flavour]} { return NULL }
   return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
 }
 
-set margin $::env(ECO_SETUP_MARGIN)
-set swaps 0
-for {set round 0} {$round < 20} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $margin -sort_by_slack]
-  if {![llength $ends]} break
-  # The paths are read in full before any swap, which invalidates them.
-  # Their pins run from the endpoint back through the clock tree, whose
-  # cells are left as they are.
-  set names {}
-  foreach end $ends {
-    foreach pin [[$end path] pins] {
-      if {[sta::is_clock $pin]} continue
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm ne "NULL"} { dict set names [[$iterm getInst] getName] 1 }
+# Swaps the non-clock cells of every path within ECO_SETUP_MARGIN of a
+# setup miss, in rounds, and returns the names of the swapped cells.
+proc swap_failing_paths {stage} {
+  set margin $::env(ECO_SETUP_MARGIN)
+  set all {}
+  for {set round 0} {$round < 20} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin -sort_by_slack]
+    if {![llength $ends]} break
+    # The paths are read in full before any swap, which invalidates them.
+    # Their pins run from the endpoint back through the clock tree, whose
+    # cells are left as they are.
+    set names {}
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        if {[sta::is_clock $pin]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL"} { dict set names [[$iterm getInst] getName] 1 }
+      }
     }
+    set swapped 0
+    foreach name [dict keys $names] {
+      set inst [[ord::get_db_block] findInst $name]
+      if {[$inst isFixed]} continue
+      set faster [faster_master [$inst getMaster]]
+      if {$faster eq "NULL"} continue
+      $inst swapMaster $faster
+      lappend all $name
+      incr swapped
+    }
+    utl::info FLW 957 [format "ECO setup %s round %d: %d paths within the margin, %d cells swapped, worst setup %.1f ps." \
+      $stage $round [llength $ends] $swapped [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    if {!$swapped} break
   }
-  set swapped 0
-  foreach name [dict keys $names] {
-    set inst [[ord::get_db_block] findInst $name]
-    if {[$inst isFixed]} continue
-    set faster [faster_master [$inst getMaster]]
-    if {$faster eq "NULL"} continue
-    $inst swapMaster $faster
-    incr swapped
-  }
-  incr swaps $swapped
-  utl::info FLW 957 [format "ECO setup round %d: %d paths within the margin, %d cells swapped, worst setup %.1f ps." \
-    $round [llength $ends] $swapped [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-  if {!$swapped} break
+  return $all
 }
-utl::info FLW 958 "ECO: $swaps cells swapped to the fastest flavour."
-report_worst_slack -min -digits 1
-report_worst_slack -max -digits 1
 
-# HOLD
-# Only a hold or slew miss, or a far register group, brings new cells. Only they and resized cells may move:
-# every other cell is locked while they are legalised, and the nets whose
-# pins changed are routed again.
 set block [ord::get_db_block]
 
 # LONG CLOCK LEAVES
@@ -133,56 +132,448 @@ proc split_clock_group {net group index} {
   }
 }
 
-set far_groups [far_clock_groups]
-utl::info FLW 965 "ECO: [llength $far_groups] groups of registers lie beyond $::env(ECO_LEAF_REACH) um of their clock leaf buffer."
-set slew_misses [sta::max_slew_violation_count]
-utl::info FLW 964 "ECO: $slew_misses pins over their slew limit."
-if {[sta::worst_slack_cmd min] < 0.0 || $slew_misses > 0 || [llength $far_groups]} {
+# CLOCK GATES THAT DRIVE MACROS
+# The RTL's clock gates are ICGx1. One that drives an SRAM's clock pin
+# (25 fF) saw 383 to 413 ps of slew at SS on the routed wires of the first
+# round of run final_eco, over the 320 ps limit, and repair_design leaves
+# clock nets alone. Each gate whose output slew is within ECO_SLEW_MARGIN
+# percent of the limit takes the smallest larger size of its family that
+# brings it under that bound.
+proc slew_bound {} {
+  set limit [sta::max_slew_check_limit]
+  if {!($limit > 0.0)} { utl::error FLW 971 "ECO: no slew limit is set." }
+  return [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+}
+
+proc weak_clock_gates {} {
+  set bound [slew_bound]
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^ICGx1_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]} continue
+    set slew [get_property [get_pins [$inst getName]/GCLK] slew_max]
+    if {$slew > $bound} { lappend gates [list $inst $slew] }
+  }
+  return $gates
+}
+
+proc size_up_gate {inst} {
+  regexp {^ICGx1_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour
+  set bound [slew_bound]
+  foreach size {2 3 4 5} {
+    set master [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_$flavour]
+    if {$master eq "NULL"} continue
+    $inst swapMaster $master
+    set slew [get_property [get_pins [$inst getName]/GCLK] slew_max]
+    if {$slew <= $bound} break
+  }
+  return [list [[$inst getMaster] getName] $slew]
+}
+
+# PORT REGISTERS FAR FROM THE CLOCK'S MEAN
+# Sign-off bounds how far each port register's clock arrives from the
+# clock's mean. In run final_eco (first round) twelve of them arrived 65 to
+# 81 ps after it at SS: their leaf buffers stand at the die's left edge, 75
+# to 130 um from the tree buffer that drives them, and the wire between
+# takes about 100 ps. Such a leaf buffer is driven instead from the tree
+# buffer one or more levels up whose arrival brings its port registers
+# nearest the mean. The new arrival is predicted from the old one, the
+# difference between the two drivers' output arrivals, and
+# ECO_WIRE_DELAY ps for each um by which the new driver stands farther from
+# the leaf buffer (0.6: the routed leaf wires of run final_eco took 0.55 to
+# 0.75 ps a um with their buffer).
+proc skipped_port {name} {
+  foreach pattern $::env(ECO_PORT_SKIP) {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+proc is_register_master {master} {
+  return [regexp {^(DFF|SDF)} [$master getName]]
+}
+
+proc port_registers {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni $clock_ports && ![skipped_port $name]} { lappend inputs $port }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![skipped_port [get_full_name $port]]} { lappend outputs $port }
+  }
+  set names {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    if {[is_register_master [$inst getMaster]]} { dict set names [$inst getName] $inst }
+  }
+  return [dict values $names]
+}
+
+proc clock_pin_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+proc register_mean {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![is_register_master [$inst getMaster]]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+proc buffer_driving {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return NULL }
+  set inst [$driver getInst]
+  if {![string match BUFx* [[$inst getMaster] getName]]} { return NULL }
+  return $inst
+}
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc output_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+}
+
+proc distance_um {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Returns {leaf_buffer new_net predicted_worst old_worst registers} for
+# each leaf that should be driven from higher up.
+proc late_port_leaves {} {
+  set ports [port_registers]
+  utl::info FLW 972 "ECO: [llength $ports] port registers."
+  set bound $::env(ECO_PORT_SKEW)
+  set plans {}
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set members {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      dict set members [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+    }
+    set mean [register_mean $clock]
+    set leaves {}
+    foreach inst $ports {
+      if {![dict exists $members [$inst getName]]} continue
+      set offset [expr {[clock_pin_arrival $inst] - $mean}]
+      if {abs($offset) > $bound} {
+        utl::info FLW 973 [format "ECO: port register %s at %+.1f ps from the mean of %s." [$inst getName] $offset $clock_name]
+      }
+      if {$offset <= $bound} continue
+      set net [[$inst findITerm CLK] getNet]
+      if {![dict exists $leaves [$net getName]] || $offset > [dict get $leaves [$net getName]]} {
+        dict set leaves [$net getName] $offset
+      }
+    }
+    dict for {leaf_name worst} $leaves {
+      set leaf [[ord::get_db_block] findNet $leaf_name]
+      set leaf_buffer [buffer_driving $leaf]
+      if {$leaf_buffer eq "NULL"} continue
+      set parent_net [[input_iterm $leaf_buffer] getNet]
+      set parent [buffer_driving $parent_net]
+      if {$parent eq "NULL"} continue
+      set parent_arrival [output_arrival $parent]
+      set parent_distance [distance_um $parent $leaf_buffer]
+      set best {}
+      set ancestor $parent
+      for {set level 0} {$level < 4} {incr level} {
+        set up_net [[input_iterm $ancestor] getNet]
+        set ancestor [buffer_driving $up_net]
+        if {$ancestor eq "NULL"} break
+        set predicted [expr {$worst - ($parent_arrival - [output_arrival $ancestor])
+          + $::env(ECO_WIRE_DELAY) * ([distance_um $ancestor $leaf_buffer] - $parent_distance)}]
+        if {![llength $best] || abs($predicted) < abs([lindex $best 1])} {
+          set best [list [[$ancestor findITerm Y] getNet] $predicted]
+        }
+      }
+      if {![llength $best] || abs([lindex $best 1]) >= $worst - 10.0} continue
+      lassign $best new_net predicted
+      lappend plans [list $leaf_buffer $new_net $predicted $worst]
+    }
+  }
+  return $plans
+}
+
+proc drive_leaf_from {leaf_buffer new_net} {
+  set iterm [input_iterm $leaf_buffer]
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $new_net
+  return [list $old_net $new_net]
+}
+
+# A buffer is taken out by moving its loads onto its input net and
+# deleting it and its output net. remove_buffers merges the two nets in a
+# way that the incremental global route cannot follow (GRT-0703 in a trial
+# on run final). A buffer whose output net reaches a port stays.
+proc bypass_buffer {inst} {
+  set input [input_iterm $inst]
+  set output [$inst findITerm Y]
+  set in_net [$input getNet]
+  set out_net [$output getNet]
+  if {[llength [$out_net getBTerms]]} { return "" }
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  $input disconnect
+  $output disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  return [$in_net getName]
+}
+
+# TILE CLOCK PINS
+# The tiles are alike, so their clock pins should arrive together. In run
+# final the tap of g_tile[6] kept a delay buffer, sized on placement
+# estimates, that left its clock pin 35 ps after the tiles beside it once
+# routed, and flat timing found its registers 36.6 ps after the top's mean
+# (setup -26.6 ps from its result_valid). A tap delay buffer on the clock
+# path of a hardened block (CTS_TAPPED_MACROS) whose pin arrives more than
+# ECO_PORT_SKEW ps after the median of its like is removed, when that brings
+# the pin nearer the median.
+proc late_macro_taps {} {
+  set plans {}
+  foreach master $::env(CTS_TAPPED_MACROS) {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $master} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        lappend pins [list $iterm $arrival]
+      }
+    }
+    if {[llength $pins] < 3} continue
+    set sorted [lsort -real [lmap entry $pins { lindex $entry 1 }]]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+    foreach entry $pins {
+      lassign $entry iterm arrival
+      set late [expr {$arrival - $median}]
+      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      utl::info FLW 981 [format "ECO: %s arrives %+.1f ps from the median of its like." $pin_name $late]
+      if {$late <= $::env(ECO_PORT_SKEW)} continue
+      set net [$iterm getNet]
+      while {1} {
+        set buffer [buffer_driving $net]
+        if {$buffer eq "NULL" || ![string match tap_delay_* [$buffer getName]]} break
+        set delay [expr {[output_arrival $buffer] - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+        if {abs($late - $delay) >= abs($late)} break
+        lappend plans [list $buffer $delay $pin_name $late]
+        set late [expr {$late - $delay}]
+        set net [[input_iterm $buffer] getNet]
+      }
+    }
+  }
+  return $plans
+}
+
+# ROUTER VIOLATIONS
+# The incremental router fixes only the nets that it routes: 258 violations
+# of the first timing round on run final_eco stayed through 37 passes, most
+# of them old wires of untouched nets beside the round's new cells. The
+# nets that a stage's router report names are routed again by the next
+# attempt or stage.
+proc router_violations {report} {
+  if {![file exists $report]} { return {0 {}} }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach token [split [string trim $sources]] {
+      if {[regexp {^net:(.+)$} $token -> name] && $name ni {VDD VSS}} { dict set names $name 1 }
+    }
+  }
+  return [list [regexp -all {violation type:} $text] [dict keys $names]]
+}
+
+# HOLD BUFFERS ON SETUP MISSES
+# A port register that moved to the mean leaves the hold buffers that its
+# late clock needed on its input paths (five on result_ready in run
+# final_eco, 150 ps at SS). A hold buffer on a path that misses setup is
+# removed when the worst hold slack through it, less its own delay at the
+# fast corner, stays above ECO_HOLD_MARGIN.
+set ::kept_buffers {}
+proc remove_spare_hold_buffers {} {
+  set removed {}
+  # One buffer a round, the one with the most hold room, so that no two
+  # buffers of one path are judged apart.
+  for {set round 0} {$round < 30} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max 0 -sort_by_slack]
+    set best {}
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {![regexp {^(hold[0-9]+|eco_hold_[0-9]+)$} $name]} continue
+        if {![string match BUFx* [[$inst getMaster] getName]] || [dict exists $::kept_buffers $name]} continue
+        set room [expr {[get_property [get_pins $name/Y] slack_min]
+          - ([get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise])}]
+        if {$room < $::env(ECO_HOLD_MARGIN)} continue
+        if {![llength $best] || $room > [lindex $best 1]} { set best [list $inst $room] }
+      }
+    }
+    if {![llength $best]} break
+    lassign $best inst room
+    set name [$inst getName]
+    set kept_net [bypass_buffer $inst]
+    if {$kept_net eq ""} {
+      dict set ::kept_buffers $name 1
+      continue
+    }
+    lappend ::eco_net_names $kept_net
+    lappend removed $name
+    utl::info FLW 974 [format "ECO unbuffer round %d: %s removed (%.1f ps of hold room), worst setup %.1f ps, worst hold %.1f ps." \
+      $round $name $room [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  }
+  return $removed
+}
+
+# STAGES
+# ECO_STAGE = clock edits the clock tree alone: far register groups, weak
+# clock gates and late port-register leaves. Its new wires are extracted
+# before any timing repair, since a first version that repaired hold in the
+# same session timed three moved leaves 60 ps early, without their wires,
+# and added 1,163 hold buffers for them (preview on run final).
+# ECO_STAGE = timing swaps cells on setup misses, repairs slew and hold, and
+# takes spare hold buffers off setup misses. Only the cells that a stage
+# adds or resizes may move: every other cell is locked while they are
+# legalised, and the nets whose pins changed are routed again.
+set stage $::env(ECO_STAGE)
+set ::eco_net_names {}
+if {$stage eq "clock"} {
+  set far_groups [far_clock_groups]
+  utl::info FLW 965 "ECO: [llength $far_groups] groups of registers lie beyond $::env(ECO_LEAF_REACH) um of their clock leaf buffer."
+  set weak_gates [weak_clock_gates]
+  utl::info FLW 975 [format "ECO: %d clock gates over the slew bound of %.1f ps." [llength $weak_gates] [slew_bound]]
+  set leaf_plans [late_port_leaves]
+  utl::info FLW 976 "ECO: [llength $leaf_plans] clock leaves to be driven from higher up."
+  set tap_plans [late_macro_taps]
+  utl::info FLW 982 "ECO: [llength $tap_plans] tap delay buffers to be removed."
+  set act [expr {[llength $far_groups] || [llength $weak_gates] || [llength $leaf_plans] || [llength $tap_plans]}]
+} elseif {$stage eq "timing"} {
+  # The clock stage's results on its extracted wires, for the log only.
+  late_port_leaves
+  late_macro_taps
+  set swaps [llength [swap_failing_paths "before the branch"]]
+  utl::info FLW 958 "ECO: $swaps cells swapped to the fastest flavour."
+  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1
+  set slew_misses [sta::max_slew_violation_count]
+  utl::info FLW 964 "ECO: $slew_misses pins over their slew limit."
+  lassign [router_violations $::env(REPORTS_DIR)/6_eco_drc.rpt] violations violation_nets
+  utl::info FLW 986 "ECO: the last detailed route left $violations violations on [llength $violation_nets] signal nets."
+  set ::eco_net_names $violation_nets
+  set act [expr {[sta::worst_slack_cmd min] < 0.0 || [sta::worst_slack_cmd max] < 0.0 || $slew_misses > 0 || $violations > 0}]
+} else {
+  utl::error FLW 980 "ECO_STAGE is $stage, not clock or timing."
+}
+if {$act} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
   remove_fillers
-  set index 0
-  foreach entry $far_groups {
-    lassign $entry net group
-    split_clock_group $net $group [incr index]
-  }
-  if {$index} {
-    utl::info FLW 966 [format "ECO: %d clock buffers added at far register groups, worst setup %.1f ps, worst hold %.1f ps." \
-      $index [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  }
-  # Slew on the extracted wires: the flow repaired it on its global route,
-  # so a few long nets end over the limit once routed.
-  if {$slew_misses > 0} {
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-  }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
-    -max_buffer_percent 5 -verbose
+  if {$stage eq "clock"} {
+    set index 0
+    foreach entry $far_groups {
+      lassign $entry net group
+      split_clock_group $net $group [incr index]
+    }
+    utl::info FLW 966 "ECO: $index clock buffers added at far register groups."
+    foreach entry $weak_gates {
+      lassign $entry inst slew
+      lassign [size_up_gate $inst] master new_slew
+      utl::info FLW 977 [format "ECO: clock gate %s from %.1f ps of slew to %.1f ps as %s." \
+        [$inst getName] $slew $new_slew $master]
+    }
+    foreach plan $leaf_plans {
+      lassign $plan leaf_buffer new_net predicted worst
+      foreach net [drive_leaf_from $leaf_buffer $new_net] { lappend ::eco_net_names [$net getName] }
+      utl::info FLW 978 [format "ECO: %s now hangs on %s; its latest port register is predicted at %+.1f ps from the mean (was %+.1f)." \
+        [$leaf_buffer getName] [$new_net getName] $predicted $worst]
+    }
+    foreach plan $tap_plans {
+      lassign $plan buffer delay pin_name late
+      set name [$buffer getName]
+      set kept_net [bypass_buffer $buffer]
+      if {$kept_net eq ""} { utl::error FLW 983 "ECO: the tap delay buffer $name drives or follows a port." }
+      lappend ::eco_net_names $kept_net
+      utl::info FLW 984 [format "ECO: %s removed (%.1f ps) from the clock of %s, which arrived %+.1f ps from the median of its like." \
+        $name $delay $pin_name $late]
+    }
+  } else {
+    # Slew on the extracted wires: the flow repaired it on its global
+    # route, so a few long nets end over the limit once routed.
+    if {$slew_misses > 0} {
+      repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+    }
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
+      -max_buffer_percent 5 -verbose
 
-  # Endpoints that the repair leaves (RSZ-0064) get delay buffers of their
-  # own at the endpoint pin, one a round, while the endpoint keeps its setup
-  # margin.
-  set delays 0
-  for {set round 0} {$round < 8} {incr round} {
-    set ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-      -slack_max $::env(ECO_HOLD_MARGIN)]
-    set names {}
-    foreach end $ends {
-      lappend names [get_full_name [[$end vertex] pin]]
+    # Endpoints that the repair leaves (RSZ-0064) get delay buffers of their
+    # own at the endpoint pin, one a round, while the endpoint keeps its
+    # setup margin.
+    set delays 0
+    for {set round 0} {$round < 8} {incr round} {
+      set ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_HOLD_MARGIN)]
+      set names {}
+      foreach end $ends {
+        lappend names [get_full_name [[$end vertex] pin]]
+      }
+      set inserted 0
+      foreach name $names {
+        set pin [sta::find_pin $name]
+        if {[get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN) + 15} continue
+        insert_buffer -load_pins [list $pin] -buffer_cell $::env(ECO_HOLD_BUFFER) \
+          -buffer_name eco_hold_[incr delays]
+        incr inserted
+      }
+      if {!$inserted} break
+      utl::info FLW 963 [format "ECO hold round %d: %d delay buffers at endpoints, worst hold %.1f ps." \
+        $round $inserted [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     }
-    set inserted 0
-    foreach name $names {
-      set pin [sta::find_pin $name]
-      if {[get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN) + 15} continue
-      insert_buffer -load_pins [list $pin] -buffer_cell $::env(ECO_HOLD_BUFFER) \
-        -buffer_name eco_hold_[incr delays]
-      incr inserted
+
+    set unbuffered [remove_spare_hold_buffers]
+    utl::info FLW 979 "ECO: [llength $unbuffered] hold buffers removed from setup misses."
+    # Setup again: a swap of a cell that was there before keeps its
+    # footprint, so the cell stays locked and its wires are kept.
+    foreach name [swap_failing_paths "after the branch"] {
+      if {![dict exists $before $name]} continue
+      set inst [$block findInst $name]
+      lassign [dict get $before $name] old_master old_location
+      if {[regsub {_ASAP7_75t_(R|L|SL)$} $old_master {}] eq [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
+          && $old_location eq [$inst getLocation]} {
+        dict set before $name [list [[$inst getMaster] getName] $old_location]
+      }
     }
-    if {!$inserted} break
-    utl::info FLW 963 [format "ECO hold round %d: %d delay buffers at endpoints, worst hold %.1f ps." \
-      $round $inserted [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   }
 
   set locked {}
@@ -212,6 +603,12 @@ if {[sta::worst_slack_cmd min] < 0.0 || $slew_misses > 0 || [llength $far_groups
       }
     }
   }
+  # Nets whose pins changed with no cell added or moved: leaf buffers moved
+  # up the tree and hold buffers removed.
+  foreach name $::eco_net_names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
+  }
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -224,6 +621,7 @@ if {[sta::worst_slack_cmd min] < 0.0 || $slew_misses > 0 || [llength $far_groups
   if {[info exists ::env(ECO_PREVIEW)] && $::env(ECO_PREVIEW)} {
     report_worst_slack -min -digits 1
     report_worst_slack -max -digits 1
+    if {$stage eq "clock"} { late_port_leaves }
     utl::info FLW 967 "ECO preview: [sta::max_slew_violation_count] slew misses; no database written."
     exit
   }
@@ -237,7 +635,17 @@ if {[sta::worst_slack_cmd min] < 0.0 || $slew_misses > 0 || [llength $far_groups
     set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
       -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]
     set log [utl::teeStringEnd]
-    if {!$failed} break
+    if {!$failed} {
+      lassign [router_violations $::env(REPORTS_DIR)/6_eco_drc.rpt] violations violation_nets
+      if {!$violations || [info exists cleaned]} break
+      set cleaned 1
+      foreach name $violation_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      }
+      utl::info FLW 988 "ECO: $violations router violations left (attempt $attempt); the wires of their [llength $violation_nets] signal nets are destroyed and routed again."
+      continue
+    }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
     if {![llength $pins] || $attempt >= 4} {
       utl::error FLW 969 "ECO: detailed routing stopped on attempt $attempt: $message"
@@ -255,7 +663,7 @@ if {[sta::worst_slack_cmd min] < 0.0 || $slew_misses > 0 || [llength $far_groups
   global_connect
   check_placement
 } else {
-  utl::info FLW 953 "ECO: hold and slew are met and no register lies far from its clock leaf, so no cell is added and no net is routed again."
+  utl::info FLW 953 "ECO $stage stage: nothing to repair, so no cell is added and no net is routed again."
 }
 # UNROUTED NETS
 # An earlier version swapped cells through repair_timing inside an
