@@ -49,3 +49,7 @@ top-cts3,mlp_top,8c47669,cts,,,,,,,"cts2 with CTS_CLUSTER_DIAMETER 20: clk skew 
 top-final_eco,mlp_top,5496d86,eco round 1,-16.1,-37,-14.7 (FF),0,0,,"220 SLVT swaps, 34 clock buffers for far register groups, 38 slew buffers, 593 hold buffers; 558,167 um of wire; flow extraction"
 top-final_eco,mlp_top,5496d86,sign-off,-16.0,-37,-14.7 (FF),0,0,4474,"whole run with --record: SIGNOFF FAIL, 25 checks pass; clocks failed on a pending row that no longer failed (clock slew at TT now passes), then OPEN on port skew (81.0 ps) with --only clocks; open equiv and rtl (tool rows), slack, electrical (36 pins at SS); power 133.1 mW, IR 1.49%"
 top-final_eco2,mlp_top,5496d86,eco round 2,-8.0,,,,,,"36 more swaps, 64 hold and 4 slew buffers; detailed route stopped with DRT-1231 on an untouched net, then retried with that net's wires destroyed (FLW-0968)"
+top-final_eco,mlp_top,5f0ecc6,eco clock stage,-79.9,-298,-38.5,0,0,,"from final: 5 late port-register leaves moved up the tree, 30 SRAM clock gates ICGx1 to ICGx2, tile 6 tap delay (57 ps) removed, 34 far-group clock buffers; 170 nets rerouted; hold TNS -6828 ps; flow extraction"
+top-final_eco,mlp_top,5f0ecc6,eco round 1,-10.1,-17,+9.5,0,258,,"66 SLVT swaps, 41 slew and 1153 hold buffers, 2142 nets rerouted; DRT-1231 retry, then 258 router violations stuck for 37 passes"
+top-final_eco,mlp_top,5f0ecc6,eco round 2,-10.2,-17.1,+9.1,0,0,,"the 205 nets named by round 1's router report routed again, 5 slew and 9 hold buffers; 558,940 um of wire; sign-off --only slack,clocks,electrical: hold met, port skew passes, setup -10.2 ps on 2 endpoints, 5 slew pins at SS"
+top-final_eco,mlp_top,5f0ecc6,sign-off,-10.2,-17.1,+9.1 (SS),0,0,4516,"whole run with --record: SIGNOFF OPEN, 26 checks pass (DRC 1781 s, LVS, routing 558,940 um, clocks with port skew 32.8 ps of 44.45 at SS and clock slew 44.8 ps at TT, power 133.2 mW, IR 1.49%, bench, mutants, gate simulation); open equiv and rtl (tool rows), slack (setup -10.2 ps, 2 endpoints), electrical (5 slew pins at SS, 3 at TT and FF)"

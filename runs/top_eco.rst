@@ -3,8 +3,13 @@ ECO stage
 
 ``flow/scripts/eco.tcl`` runs on a copy of a routed run (``make tile-eco``,
 ``make top-eco``; folder ``VARIANT_eco``), against the run's own extracted
-parasitics, read once for each corner. The flow then writes the final
-report and GDS of the copy again (``do-6_report do-gds``).
+parasitics, read once for each corner. A clock stage comes first and two
+timing rounds follow, each on the extraction of the one before; after each,
+the flow writes the final report of the copy again (``do-6_report``), and
+after the last its GDS. The sections below follow the stage's history: the
+swaps and the routing branch of the first version, its first and second
+rounds on run ``final``, and the clock stage that the top is now signed off
+with.
 
 Setup: threshold-voltage swaps
 ------------------------------
@@ -105,8 +110,138 @@ optimization pass::
    [ERROR DRT-1231] Pin u_result_unit.g_entry\[0\].packet\[247\]$_DFF_P_/D does not have access point
 
 on a net the round had not touched. The stage now destroys the wires of
-such a pin's net and routes again (FLW-0968). With that change the round was
-run again on a copy (``final_eco2``); its first retry destroyed the wires
-of ``net25864`` and routed again. Until it ends and is signed off,
-``final_eco`` holds the first round only, and ``make top-eco`` (two
-rounds) does not rebuild it as it stands.
+such a pin's net and routes again (FLW-0968). That copy (``final_eco2``)
+was stopped with the session, and the run was made again in the form below.
+
+
+Clock stage
+-----------
+
+The first round's sign-off left four misses that no data-path repair could
+reach. Each came from the clock tree:
+
+- Port skew: twelve port registers arrived 62 to 82 ps after the clock's
+  mean at SS. All of them sat on five leaf buffers near the west edge, each
+  75 to 130 um from its driver. For example, ``clkbuf_leaf_10_clk_regs`` at
+  (3.9, 327.2) is driven from ``clkbuf_4_14_0_clk_regs`` at (95.4, 366.1),
+  and the leaf's output came 107 ps after its driver's.
+- Data slew: the thirty SRAM read and write gates are ICGx1 cells, 2 to
+  12 um from their SRAM, each driving a 25 fF clock pin. They saw 383 to
+  413 ps.
+- Setup from ``result_ready`` to ``u_result_unit.level[1]``: the input path
+  carried five hold buffers (150 ps at SS), which the late register clock
+  had made necessary.
+- Flat timing: the tap of ``g_tile[6]`` kept a 57 ps delay buffer from the
+  tree's balancing, and arrived 42 ps after the median of the eight tiles.
+
+The stage now begins with a clock stage (``ECO_STAGE=clock``). Its wires are
+routed and extracted before any timing repair. A first version did both in
+one session, and a preview on run ``final`` showed why that fails: it timed
+the outputs of the three moved leaves 142 to 153 ps earlier than before,
+without their new wires, where 72 to 103 ps was predicted. It added 1,163
+hold buffers for them and then stopped in OpenSTA (an assertion on its edge
+table).
+
+The clock stage makes four kinds of edit:
+
+- A late leaf buffer is driven from the tree buffer higher up that brings
+  its port registers nearest the mean. The new arrival is predicted from
+  the two drivers' output arrivals and 0.6 ps for each um of extra
+  distance.
+- A clock gate over the slew bound is sized up; ICGx2 was enough for all
+  thirty.
+- A tile tap delay that leaves a tile more than 30 ps after its like is
+  removed.
+- Far register groups get their buffers, as before.
+
+``remove_buffers`` stopped the incremental global route with GRT-0703, so a
+buffer is now taken out by moving its loads to its input net. The log on
+run ``final``::
+
+   [INFO FLW-0978] ECO: clkbuf_leaf_10_clk_regs now hangs on clknet_3_7_0_clk_regs; its latest port register is predicted at -21.1 ps from the mean (was +82.2).
+   [INFO FLW-0977] ECO: clock gate g_weight_sram\[10\].u_sram.u_write_gate.gate from 412.5 ps of slew to 211.2 ps as ICGx2_ASAP7_75t_R.
+   [INFO FLW-0984] ECO: tap_delay_3916961 removed (57.1 ps) from the clock of g_tile\[6\].u_tile/clk, which arrived +42.1 ps from the median of its like.
+   [INFO FLW-0950] ECO: 34 cells added, 170 nets rerouted.
+
+Once extracted, every port register was within 30 ps of its clock's mean
+except ``result_data[73]`` and ``[74]`` at +33.3 ps and one ``aclk``
+register at +39.5 ps, all within their limits. The tiles' clock pins lay
+from -25 to +10 ps around their median. The moved clocks made the paths
+around them miss by up to 79.9 ps of setup and 38.5 ps of hold, with a hold
+TNS of -6,828 ps.
+
+Timing rounds
+-------------
+
+The timing rounds do two new things:
+
+- They take hold buffers off paths that miss setup, when the hold slack
+  through the buffer, less its delay at FF, stays above the hold margin.
+  Neither round found such a buffer.
+- They route again the nets that the last detailed route left in
+  violation.
+
+The second came from the first round's router. After a DRT-1231 retry on
+``u_result_unit.g_entry[0].packet[247]/D``, it ended with 258 violations,
+unchanged through 37 passes of a few seconds each. Most of them were old
+wires of untouched nets beside the round's new cells (191 metal spacing,
+40 shorts; VDD or VSS is named 116 times). The incremental router does not
+rip up nets that it was not given. The second round destroyed the wires of
+the 205 signal nets named in the report, and its router ended at 0.
+
+A third addition was tried and withdrawn. It would have put a buffer half
+way along long wires that miss slew or setup (``place15770/A``: 90 um from
+a BUFx2 that repair had added beside its driver). It crashed OpenROAD twice,
+once on an assertion in the timer's vertex table and once with signal 11,
+while it read the pins' slews after ``repair_design``.
+
+Results
+-------
+
++----------------------+-----------------+-----------------+----------------+
+| Step                 | Setup at SS     | Hold            | Cells, nets    |
++======================+=================+=================+================+
+| ``final`` routed     | -36.1 ps        | -14.6 ps (FF)   |                |
++----------------------+-----------------+-----------------+----------------+
+| clock stage          | -79.9 ps        | -38.5 ps        | 34 added, 30   |
+|                      |                 |                 | resized, 170   |
+|                      |                 |                 | nets           |
++----------------------+-----------------+-----------------+----------------+
+| round 1              | -10.1 ps        | +9.5 ps         | 66 swaps,      |
+|                      | (TNS -17 ps)    |                 | 1,194 added,   |
+|                      |                 |                 | 2,142 nets,    |
+|                      |                 |                 | 258 router     |
+|                      |                 |                 | violations     |
++----------------------+-----------------+-----------------+----------------+
+| round 2              | -10.2 ps        | +9.1 ps         | 14 added, 232  |
+|                      | (2 endpoints)   |                 | nets, 0        |
+|                      |                 |                 | violations     |
++----------------------+-----------------+-----------------+----------------+
+
+Each figure comes from the flow's report after the step. The last row
+gives 558,940 um of wire.
+
+Sign-off of the result (``signoff run signoff/mlp_top.toml -D run=final_eco
+--only slack,clocks,electrical``):
+
+- Hold is met at every corner (+9.1 ps).
+- Port skew passes.
+- Setup misses by -10.2 ps on 2 endpoints, from ``g_tile[7]``'s
+  ``result_valid`` to the entry gate of the result FIFO. Every cell on that
+  path is SLVT, and its last wire takes 74 ps.
+- Data slew misses at 5 pins at SS and 3 at TT and FF. All are at the far
+  end of 90 to 140 um nets.
+
+These two misses stay in ``signoff/pending``.
+
+What was run, and what was not:
+
+- During the run, ``eco.tcl`` was edited while the clock stage was still
+  running. The stage had written its database, but it then failed on the
+  script's changed last line. Its report, the two rounds and the GDS were
+  made by the same commands as ``make top-eco``, run by hand.
+- The first round ran before the re-routing of violation nets was added.
+  With the committed script, that round would route its 258 nets again
+  itself.
+- ``make top-eco`` has not been run again from ``final`` with the committed
+  script.
