@@ -22,7 +22,7 @@ The tile is **signed off**: its whole sign-off run (`tile-main4`) ends
 SIGNOFF PASS, and did again when `make signoff` rebuilt it from a clean clone.
 The block as a whole is **not signed off**. The top (`top-final`, judged
 after the ECO stage as `top-final_eco`) is routed to GDS with no router
-violation; its whole sign-off run is given under "Targets and results" and
+violation. Its whole sign-off run ends SIGNOFF OPEN: 26 checks pass, and
 every miss stands in `signoff/pending` with its figure (see "Open items").
 
 RTL freeze
@@ -58,21 +58,21 @@ Targets and results
 | Hold at every corner, tile | 0 ps | +11.4 ps | whole sign-off run of `tile-main4` | 11f2c83 |
 | Power, tile | within the static IR limit | 8.07 mW on the tile bench | whole sign-off run of `tile-main4` | 11f2c83 |
 | Clock skew at SS, top | no limit beyond the port checks | 118.3 ps over the top's `clk` registers (496.0 to 614.3 ps) after the tree; flat timing of the routed `top-final` reads 211.6 ps over all registers, tiles included | `top-final`, after the tree and `scripts/flat_timing.sh` | a94431b |
-| Clock slew at TT, top | at most 60 ps at register clock pins | passes (run `top-final`: 191.5 ps at 32 pins, before the ECO stage's buffers for far register groups) | whole sign-off run of `top-final_eco` | 5496d86 |
-| Port-register skew, top | within 44.45 ps of the mean | 81.0 ps at SS, 12 of 281 port registers over (`u_result_unit.level[1]`) | whole sign-off run of `top-final_eco` | 5496d86 |
-| Data slew, top | at most 320 ps | 36 pins over at SS (SRAM write gates' outputs, worst 412.5 ps), 3 at TT and FF | whole sign-off run of `top-final_eco` | 5496d86 |
+| Clock slew at TT, top | at most 60 ps at register clock pins | 44.8 ps (run `top-final`: 191.5 ps at 32 pins, before the ECO stage's buffers for far register groups) | whole sign-off run of `top-final_eco` | 5f0ecc6 |
+| Port-register skew, top | within 44.45 ps of the mean | 32.8 ps at SS (`result_data[74]`), none of 281 over; 81.0 ps before the ECO's clock stage | whole sign-off run of `top-final_eco` | 5f0ecc6 |
+| Data slew, top | at most 320 ps | 5 pins over at SS (worst 357.1 ps), 3 at TT and FF, at the far end of 90 to 140 um nets; the thirty SRAM gates' outputs (383 to 413 ps) pass after the clock stage | whole sign-off run of `top-final_eco` | 5f0ecc6 |
 | Outline | tile at 58%, top at 52%, top about 1:2.5 | tile 124.4 x 36.2 um, top 186.9 x 460.9 um (1:2.47) | `tile-main4`, `top-final` | 1f7362d |
-| Vt mix per level | SLVT at most 32%, RVT at least 30% | tile 16.2% SLVT and 69.2% RVT; top 6.3% SLVT and 61.6% RVT after the ECO's swaps, both routed | `scripts/vt_mix.tcl` on `tile-main4` and `top-final_eco` | ada2a00 |
-| Scan shift | every chain shifts | tile: 2 chains of 610 flops pass; top: 17 chains pass, 16 through the tiles | `scripts/scan_shift_check.py` on `tile-main4` and `top-final_eco` | ada2a00 |
+| Vt mix per level | SLVT at most 32%, RVT at least 30% | tile 16.2% SLVT and 69.2% RVT; top 5.8% SLVT and 62.4% RVT after the ECO stage, both routed | `scripts/vt_mix.tcl` on `tile-main4` and `top-final_eco` | 5f0ecc6 |
+| Scan shift | every chain shifts | tile: 2 chains of 610 flops pass; top: 17 chains pass, 16 through the tiles | `scripts/scan_shift_check.py` on `tile-main4` and `top-final_eco` | 5f0ecc6 |
 | Sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks (27 in the clean rebuild, which also ran `record`) | whole `signoff run` of `tile-main4`, `runs/signoff.csv` | 11f2c83, rebuilt at a94431b |
 | `make signoff` from a clean clone | runs end to end | ran in 2 h 40 min at 8 threads: tile PASS, top SIGNOFF FAIL (stale pending rows and figures that moved from the recorded run, besides the open misses), own checks 8 of 10 pass (flat timing fails) | clean clone of a94431b | a94431b |
-| Setup at SS, top | 0 ps | -16.0 ps, 4 of 14,900 endpoints (`result_ready` to `u_result_unit.level[1]`); -36.1 ps before the ECO stage | whole sign-off run of `top-final_eco` (first ECO round) | 5496d86 |
-| Hold at every corner, top | 0 ps | -14.7 ps at FF (5 endpoints), -11.3 ps at TT, -2.5 ps at SS; -14.6 ps at FF on 195 endpoints before the ECO stage | whole sign-off run of `top-final_eco` | 5496d86 |
-| Static IR drop, top | at most 2% (3% with the tile) | 1.49% (10.4 mV), fed over its M9 straps | whole sign-off run of `top-final_eco` | 5496d86 |
-| Power, top | 2 mW per SRAM assumed | 133.1 mW with eight tiles and fifteen SRAMs | whole sign-off run of `top-final_eco` | 5496d86 |
-| Routing, top | 0 violations, signals to M7, M8 and M9 for power | 0 router violations, 558,247 um of wire, none on M8 or M9 | `top-final_eco`, sign-off's `routing` | 5496d86 |
-| Flat timing across the hierarchy | met | setup -26.6 ps at SS (tile 6's `result_valid` to the result FIFO's entry gate; tile 6's registers arrive 36.6 ps after the top's mean), hold -2.5 ps at SS and -14.7 ps at FF (func mode) | `scripts/flat_timing.sh` on the sign-off runs' netlists and parasitics | 5496d86 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, including DRC, LVS, routing, structure, power, IR, gate simulation, levels and faults; open: equiv, rtl (tool rows), slack, electrical; `clocks` failed only because its clock slew row no longer failed (removed; `--only clocks` then OPEN on port skew) | whole `signoff run` of `top-final_eco` with `--record`, `runs/signoff.csv` | 5496d86 |
+| Setup at SS, top | 0 ps | -10.2 ps, 2 of 14,900 endpoints (`g_tile[7]`'s `result_valid` to the result FIFO's entry gate); -36.1 ps before the ECO stage | whole sign-off run of `top-final_eco` | 5f0ecc6 |
+| Hold at every corner, top | 0 ps | +9.1 ps at SS, +15.3 ps at TT, +9.8 ps at FF; -14.6 ps at FF on 195 endpoints before the ECO stage | whole sign-off run of `top-final_eco` | 5f0ecc6 |
+| Static IR drop, top | at most 2% (3% with the tile) | 1.49% (10.4 mV), fed over its M9 straps | whole sign-off run of `top-final_eco` | 5f0ecc6 |
+| Power, top | 2 mW per SRAM assumed | 133.2 mW with eight tiles and fifteen SRAMs | whole sign-off run of `top-final_eco` | 5f0ecc6 |
+| Routing, top | 0 violations, signals to M7, M8 and M9 for power | 0 router violations, 558,940 um of wire, none on M8 or M9 | `top-final_eco`, sign-off's `routing` | 5f0ecc6 |
+| Flat timing across the hierarchy | met | setup -22.7 ps at SS (tile 7's `result_valid` to the result FIFO's entry gate, -10.2 ps in the top's own sign-off), hold met (+9.1 ps at SS, +5.8 ps at FF) (func mode) | `scripts/flat_timing.sh` on the sign-off runs' netlists and parasitics | 5f0ecc6 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, including DRC, LVS, routing, clocks, structure, power, IR, bench, mutants, gate simulation, levels and faults; open: equiv, rtl (tool rows), slack (setup), electrical (data slew) | whole `signoff run` of `top-final_eco` with `--record`, `runs/signoff.csv` | 5f0ecc6 |
 
 Using it
 --------
@@ -88,7 +88,7 @@ and Python 3 with pytest.
 | `make signoff` | From a clean checkout: both levels to GDS, the top's ECO stage (`top-final_eco`), their views, a whole `signoff run` of each level and `scripts/own_checks.sh`. It ran end to end from a clean clone of a94431b, before the ECO stage joined it |
 | `make tile-finish`, `make top-finish` | The flow of one level to GDS (`TILE_VARIANT` and `TOP_VARIANT` name the run folder; stages `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route` stop earlier) |
 | `make views` | GDS, LEF, netlist, SPEF, SDC and Liberty of both levels into `build/views/`, each corner written in a session of its own |
-| `make tile-eco`, `make top-eco` | The ECO stage on a routed run, in a copy `VARIANT_eco` (`flow/scripts/eco.tcl`, `runs/top_eco.rst`): SLVT swaps on failing paths, a clock buffer for registers far from their leaf, slew and hold repair with incremental routing, in two rounds |
+| `make tile-eco`, `make top-eco` | The ECO stage on a routed run, in a copy `VARIANT_eco` (`flow/scripts/eco.tcl`, `runs/top_eco.rst`). A clock stage moves late port-register leaves up the tree, sizes up clock gates over the slew bound, removes tile tap delays that leave a tile late, and gives registers far from their leaf a buffer. Two timing rounds follow: SLVT swaps on failing paths, slew and hold repair, and the nets of the last router's violations routed again. Each step is routed incrementally and extracted before the next |
 | `make top-leaves` | Each clock leaf of a top stage with its gate and arrival (`flow/scripts/clock_leaves.tcl`, `scripts/leaves_summary.py`) |
 | `make pictures` | The floorplan pictures in `runs/images` |
 
@@ -108,18 +108,18 @@ to fail on a bad input in `tests/`:
 | `scripts/reset_x_check.sh` | Four-state Icarus simulation in which no control output is unknown after reset |
 | `scripts/check_floorplan.tcl` | Utilization, pin sides and layers, macro orientation, channels, scan chains and routing layers of a placed database |
 
-Results of the own checks on the final runs (`tile-main4`, `top-final_eco`,
-first ECO round), from `scripts/own_checks.sh`:
+Results of the own checks on the final runs (`tile-main4`, `top-final_eco`
+after the clock stage and two timing rounds), from `scripts/own_checks.sh`:
 
 | Check | Result |
 |---|---|
 | Scan shift, tile | SCAN PASS: 2 chains of 610 flops, no mismatch or unknown |
 | Scan shift, top | SCAN PASS: 17 chains, 16 through the tiles (961 or 962 flops each) and the `aclk` chain (95 flops), no mismatch or unknown, on the netlist after the ECO's hold buffers |
-| Flat timing | FLAT FAIL: setup -26.6 ps and hold -2.5 ps at SS, hold -14.7 ps at FF; registers over all levels spread 228.9 ps at SS; no net without parasitics |
+| Flat timing | FLAT FAIL at SS: setup -22.7 ps (TNS -46.0 ps), hold +9.1 ps; FLAT PASS at FF (hold +5.8 ps); registers over all levels spread 241.3 ps at SS, the tiles' register means from 500.0 to 534.3 ps; no net without parasitics |
 | Utilization | tile 55.7% of its core from the frozen netlist (limit 58%), top 51.5% (limit 52%) |
-| Vt mix | tile 16.2% SLVT, 69.2% RVT; top 6.3% SLVT, 61.6% RVT (routed, after the ECO) |
+| Vt mix | tile 16.2% SLVT, 69.2% RVT; top 5.8% SLVT, 62.4% RVT (routed, after the ECO stage) |
 | Four-state reset | XCHECK PASS, and it catches the planted fault |
-| Total current (S1) | CURRENT PASS: the top's 133.1 mW equals its own cells, the SRAMs (their Liberty power and the 2 mW allowance each) and eight tiles, +0.00% against the sum (IR solutions -0.10%) |
+| Total current (S1) | CURRENT PASS: the top's 133.2 mW equals its own cells, the SRAMs (their Liberty power and the 2 mW allowance each) and eight tiles, +0.00% against the sum (IR solutions -0.16%) |
 | IR sum | IR PASS: tile 0.36% and top 1.49%, 1.85% against 3% |
 
 Flat timing covers the func mode at SS and FF. The shift mode is left to
@@ -134,48 +134,56 @@ Open items
 The top's misses, each in `signoff/pending` with its figure from the whole
 sign-off run of `top-final_eco` (see "Targets and results"):
 
-- Timing, clock slew and port skew. They share one cause: the top's tree
-  spreads its registers over 118 ps at SS after the tree (flat timing of the
-  routed run: 211.6 ps over all registers, the latest top register at
-  704 ps against a mean of 536 ps, and tile 6's registers 35 ps after the
-  top's mean). The tree builder puts every clock gate on its macro tree,
-  and `flow/scripts/post_cts.tcl` brings the gated groups, tiles and SRAM
-  gates back to one mean arrival, but the long tree wires come out up to
-  90 ps slower once routed than the estimate they were balanced on. A trial
-  that balanced better after the tree (`cts2`, 76 ps) routed worse, and was
-  reverted (`runs/top_clock_tree.rst`). The ECO stage mends most of the rest
-  (`runs/top_eco.rst`).
-- The ECO stage's second round stopped on run `final` with DRT-1231 (a pin
-  without an access point, on a net that it had not touched). The stage now
-  destroys that net's wires and routes again, and a second round with that
-  change was running when this was written; `top-final_eco` holds the first
-  round only, so `make top-eco` (two rounds) does not rebuild it as it
-  stands.
+- Setup, -10.2 ps on 2 endpoints. The path runs from `g_tile[7]`'s
+  `result_valid` to the enable of the result FIFO's entry gate. Every cell on
+  it is SLVT already, and its last wire takes 74 ps. It needs a buffer along
+  that wire, or the gate placed nearer its logic.
+- Data slew at 5 pins at SS, and 3 at TT and FF. They sit at the far end of
+  90 to 140 um nets. The flow's slew repair buffered those nets by an
+  estimate without wires. A stage that put a buffer half way along such
+  wires crashed OpenROAD twice and was withdrawn (`runs/top_eco.rst`).
+- Flat timing, setup -22.7 ps at SS on the same path as the top's setup
+  miss. Flat hold is now met at SS and FF.
 - `equiv` and `rtl` compare the tiles' 16 `scan_in` pins, which the scan
-  chains rewire, with the RTL. `[[inserted]]` takes only the top's own ports
-  (tried again with signoff 1.6d: the same 16 pins differ), so these stand
-  as `tool:` rows, with the scan shift simulation of all 17 chains in their
-  place. The constant low bit of `s_axi_bresp` and `s_axi_rresp` is listed
-  under `[[allow]]`, since the slave answers only OKAY and SLVERR.
+  chains rewire, with the RTL. `[[inserted]]` takes only the top's own
+  ports, so these stand as `tool:` rows. They were tried again with signoff
+  1.6d on `top-final_eco`, and the same 16 pins differ. The scan shift
+  simulation of all 17 chains stands in their place. The constant low bit
+  of `s_axi_bresp` and `s_axi_rresp` is listed under `[[allow]]`, since the
+  slave answers only OKAY and SLVERR.
 - The locked cell limits are twice the requirements' estimates
   (`locked_planned_size` in `signoff/pending`).
+- `top-final_eco` was not made by one `make top-eco` run. The clock stage's
+  script was edited while that stage ran, so the stage failed on the
+  script's last line after it had written its database. The rest was run
+  by hand with the same commands. The first timing round also ran before
+  the re-routing of violation nets was added (`runs/top_eco.rst`). A
+  `make top-eco` with the committed script, and `make signoff` from a clean
+  clone with the ECO stage in it, have not been run.
 
 Known weaknesses:
 
-- The ECO stage times the nets that it makes or changes without parasitics
-  until the final report extracts them; the second round is there for that.
-  Its clock buffers for far register groups add up to 65 ps at FF to those
-  registers (run final), which the second round's hold repair has to mend.
+- Each timing round times the nets that it makes or changes without wires,
+  until the next step extracts them. The first round on `top-final_eco`
+  added 1,153 hold buffers that way. The incremental router then left 258
+  violations on old wires beside them, which only the next round mended.
+  A detailed route of the top takes 29 to 34 minutes however small the
+  change, and a DRT-1231 retry costs another.
+- The timing rounds' removal of spare hold buffers found none in either
+  round, so it has acted only in its tile-tap form, in the clock stage.
 - The top's post-tree repair adds about 2,000 hold buffers, mostly on scan
   paths, because the chains are stitched by placement and not by clock
   branch.
 - `flow/scripts/post_cts.tcl` walks the clock tree in two near-copies
-  (`clock_loads` and `tree_drivers`); a merged walk was written and then
-  withdrawn with the trial's tree, so that the flow stays the one that built
-  run `final`.
+  (`clock_loads` and `tree_drivers`). A merged walk was written and then
+  withdrawn with the trial's tree, so that the flow stays the one that
+  built run `final`.
 - The multiplier repeats the carry-save tree's helper functions.
-- The assertions behind the AXI4-Lite multicycle paths report nothing when a
-  run makes no request, and no run is checked for that.
+- The top's tree places each tile's clock pin by the tile's insertion
+  delay from its Liberty view (194 ps at SS, the mean of the view's
+  shortest and longest clock paths), while the tile's own sign-off measures
+  a register mean of 236 ps with a driven clock port. Flat timing sees the
+  difference.
 
 Contents
 --------
