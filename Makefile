@@ -227,7 +227,7 @@ test:
 # ECO_PORT_SKIP names the ports whose registers sign-off's port skew leaves
 # out: the scan enable, which the functional mode holds at 0, and the
 # resets, which reach only their synchronizers under a max-delay bound.
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 3
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
@@ -236,9 +236,18 @@ ECO_LEAF_REACH ?= 30
 ECO_PORT_SKEW ?= 30
 ECO_PORT_SKIP ?= scan_en rst_n aresetn
 ECO_WIRE_DELAY ?= 0.6
+# Long wires get a buffer half way along: on a setup path within the margin,
+# a wire of more than ECO_SPLIT_DELAY ps at SS; on any data net, the loads
+# over the slew bound that lie more than ECO_SPLIT_LENGTH um from their
+# driver.
+ECO_SPLIT_DELAY ?= 30
+ECO_SPLIT_LENGTH ?= 60
+ECO_SPLIT_BUFFER ?= BUFx4f_ASAP7_75t_SL
 
+# The copy starts with empty logs and reports, since a timing round reads
+# the router report of the stage before it.
 define level_eco
-	rm -rf $(1)_eco
+	rm -rf $(1)_eco $(subst /results/,/logs/,$(1))_eco $(subst /results/,/reports/,$(1))_eco
 	cp -r $(1) $(1)_eco
 	for round in clock $$(seq 1 $(ECO_ROUNDS)); do \
 	  stage=timing; [ $$round = clock ] && stage=clock; \
@@ -246,7 +255,8 @@ define level_eco
 	    RUN_LOG_NAME_STEM=6_eco_$$round ECO_STAGE=$$stage ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	    ECO_LEAF_REACH=$(ECO_LEAF_REACH) ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_PORT_SKIP='$(ECO_PORT_SKIP)' \
-	    ECO_WIRE_DELAY=$(ECO_WIRE_DELAY) || exit 1; \
+	    ECO_WIRE_DELAY=$(ECO_WIRE_DELAY) ECO_SPLIT_DELAY=$(ECO_SPLIT_DELAY) ECO_SPLIT_LENGTH=$(ECO_SPLIT_LENGTH) \
+	    ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) || exit 1; \
 	  $(2) FLOW_VARIANT=$(3)_eco do-6_final.sdc do-6_report || exit 1; \
 	done
 	$(2) FLOW_VARIANT=$(3)_eco do-gds

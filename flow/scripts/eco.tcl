@@ -454,6 +454,154 @@ proc remove_spare_hold_buffers {} {
   return $removed
 }
 
+# LONG WIRES
+# After the second round on run final the worst setup path (g_tile[7]'s
+# result_valid to the result FIFO's entry gate, -10.2 ps at SS with every
+# cell SLVT) lost 51 ps on a 136 um wire and 74 ps on a 175 um wire into
+# the gate's enable, and the five data slew misses were at the far end of
+# 90 to 140 um nets. Repair inside the round times new nets without wires,
+# so repair_design had put its buffers beside the drivers. Here such a wire
+# gets a buffer half way along it, placed by hand before any other repair:
+# on a path within ECO_SETUP_MARGIN of a setup miss, each wire whose delay
+# at the slow corner exceeds ECO_SPLIT_DELAY ps, and on any net, the loads
+# more than ECO_SPLIT_LENGTH um from their driver whose slew is over the
+# bound. The names and places are read in full before the first insertion,
+# since two trials that read the timer between raw database edits crashed
+# OpenROAD; the insertions go through insert_buffer, which keeps the timer
+# informed.
+# Names here are the timer's (get_full_name, found with sta::find_pin);
+# the database's escape the brackets.
+proc pin_arrival {pin edge} {
+  return [get_property $pin arrival_max_$edge]
+}
+
+proc inside_macro {x y} {
+  set halo [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 - $halo && $x <= $x1 + $halo && $y >= $y0 - $halo && $y <= $y1 + $halo} { return 1 }
+  }
+  return 0
+}
+
+# The point on the straight line from driver to loads nearest its middle
+# that lies outside every macro, in um, or {} if there is none.
+proc split_point {dx dy lx ly} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7} {
+    set x [expr {$dx + $fraction * ($lx - $dx)}]
+    set y [expr {$dy + $fraction * ($ly - $dy)}]
+    if {![inside_macro $x $y]} { return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] }
+  }
+  return {}
+}
+
+proc long_wire_plans {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ::macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  # Setup: the data pins of the failing paths, read as names first.
+  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_MARGIN) -sort_by_slack]
+  set loads {}
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {[sta::is_clock $pin]} continue
+      lappend loads [get_full_name $pin]
+    }
+  }
+  set plans {}
+  foreach name [lsort -unique $loads] {
+    set pin [sta::find_pin $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set delay -1e9
+    foreach edge {rise fall} {
+      set delay [expr {max($delay, [pin_arrival $pin $edge] - [pin_arrival $driver_pin $edge])}]
+    }
+    if {$delay <= $::env(ECO_SPLIT_DELAY)} continue
+    dict lappend plans [$net getName] [list $name [format "setup, %.1f ps of wire" $delay]]
+  }
+  # Slew: far loads over the bound on any data net.
+  set reach [expr {$::env(ECO_SPLIT_LENGTH) * $dbu}]
+  set bound [slew_bound]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] ok dx dy
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] ok lx ly
+      if {abs($lx - $dx) + abs($ly - $dy) <= $reach} continue
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[sta::is_clock $pin]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew <= $bound} continue
+      dict lappend plans [$net getName] [list [get_full_name $pin] [format "slew %.1f ps" $slew]]
+    }
+  }
+  # One buffer a net, half way from the driver to the centre of the loads
+  # that it takes.
+  set result {}
+  dict for {net_name entries} $plans {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] ok dx dy
+    set names [lsort -unique [lmap entry $entries { lindex $entry 0 }]]
+    set xs {}
+    set ys {}
+    foreach name $names {
+      lassign [[sta::sta_to_db_pin [sta::find_pin $name]] getAvgXY] ok lx ly
+      lappend xs $lx
+      lappend ys $ly
+    }
+    set lx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set ly [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set point [split_point $dx $dy $lx $ly]
+    if {![llength $point]} {
+      utl::info FLW 991 "ECO: no place outside the macros to split $net_name."
+      continue
+    }
+    lappend result [list $net_name $names $point [lindex $entries 0 1] \
+      [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]]
+  }
+  return $result
+}
+
+# The first instance name PREFIX_N that no cell has, so that each round's
+# new cells get names of their own.
+proc fresh_name {prefix} {
+  for {set index 1} {[[ord::get_db_block] findInst ${prefix}_$index] ne "NULL"} {incr index} {}
+  return ${prefix}_$index
+}
+
+proc split_long_wires {plans} {
+  set index 0
+  foreach plan $plans {
+    lassign $plan net_name names point reason length
+    set pins [lmap name $names { sta::find_pin $name }]
+    set name [fresh_name eco_split]
+    insert_buffer -load_pins $pins -buffer_cell $::env(ECO_SPLIT_BUFFER) -location $point \
+      -buffer_name $name -net_name ${name}_net
+    incr index
+    lappend ::eco_net_names $net_name
+    utl::info FLW 990 [format "ECO: %s (%.0f um, %s) split at (%.1f, %.1f) for %d loads." \
+      $net_name $length $reason {*}$point [llength $names]]
+  }
+  return $index
+}
+
 # STAGES
 # ECO_STAGE = clock edits the clock tree alone: far register groups, weak
 # clock gates and late port-register leaves. Its new wires are extracted
@@ -489,7 +637,10 @@ if {$stage eq "clock"} {
   lassign [router_violations $::env(REPORTS_DIR)/6_eco_drc.rpt] violations violation_nets
   utl::info FLW 986 "ECO: the last detailed route left $violations violations on [llength $violation_nets] signal nets."
   set ::eco_net_names $violation_nets
-  set act [expr {[sta::worst_slack_cmd min] < 0.0 || [sta::worst_slack_cmd max] < 0.0 || $slew_misses > 0 || $violations > 0}]
+  set split_plans [long_wire_plans]
+  utl::info FLW 989 "ECO: [llength $split_plans] long wires to be split."
+  set act [expr {[sta::worst_slack_cmd min] < 0.0 || [sta::worst_slack_cmd max] < 0.0 || $slew_misses > 0
+    || $violations > 0 || [llength $split_plans]}]
 } else {
   utl::error FLW 980 "ECO_STAGE is $stage, not clock or timing."
 }
@@ -529,6 +680,8 @@ if {$act} {
         $name $delay $pin_name $late]
     }
   } else {
+    set splits [split_long_wires $split_plans]
+    utl::info FLW 992 "ECO: $splits long wires split."
     # Slew on the extracted wires: the flow repaired it on its global
     # route, so a few long nets end over the limit once routed.
     if {$slew_misses > 0} {
@@ -553,7 +706,8 @@ if {$act} {
         set pin [sta::find_pin $name]
         if {[get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN) + 15} continue
         insert_buffer -load_pins [list $pin] -buffer_cell $::env(ECO_HOLD_BUFFER) \
-          -buffer_name eco_hold_[incr delays]
+          -buffer_name [fresh_name eco_hold]
+        incr delays
         incr inserted
       }
       if {!$inserted} break
