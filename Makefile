@@ -28,6 +28,36 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mlp_top/config.mk \
 TILE_RESULTS := $(BUILD_DIR)/mlp_tile/results/asap7/mlp_tile/$(TILE_VARIANT)
 TOP_RESULTS := $(BUILD_DIR)/mlp_top/results/asap7/mlp_top/$(TOP_VARIANT)
 
+# STAMPS
+# A results folder is made again when the content of its inputs changes,
+# not their dates, since a fresh checkout dates every file anew. Each stamp
+# in build/stamps holds a digest of one stage's input files and make
+# variables (scripts/input_stamp.sh), and is rewritten only when that digest
+# changes. A level's run folder is emptied and run again from synthesis on
+# a change; the ECO copy is made again from the routed run, and the views
+# from the result. 'make -n' lists every stamped stage as due, since it
+# cannot run the stamps; only a real make compares the digests.
+STAMP_DIR := $(CURDIR)/build/stamps
+.PHONY: FORCE
+FORCE:
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+FLOW_SCRIPTS := $(addprefix flow/scripts/,edge_pins.tcl final_corners.tcl floorplan_size.tcl \
+  post_cts.tcl pre_cts.tcl repair_placed.tcl scan_chains.tcl scan_replace.tcl)
+TILE_INPUTS := $(RTL_FILES) constraints/mlp_tile.sdc $(sort $(wildcard flow/mlp_tile/*)) $(FLOW_SCRIPTS)
+TOP_INPUTS := $(RTL_FILES) constraints/mlp_top.sdc $(sort $(wildcard flow/mlp_top/*)) $(FLOW_SCRIPTS)
+TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/mlp_tile,.lef _slow.lib _typical.lib _fast.lib)
+
+$(STAMP_DIR)/tile-flow: FORCE
+	STAMP_EXTRA="$(TILE_VARIANT) $(DONT_USE_CELLS)" scripts/input_stamp.sh $@ $(TILE_INPUTS)
+
+$(STAMP_DIR)/tile-views: $(STAMP_DIR)/tile-flow FORCE
+	scripts/input_stamp.sh $@ $< flow/scripts/write_abstract.tcl
+
+# The top reads the tile through its views, so their content is an input.
+$(STAMP_DIR)/top-flow: $(TILE_VIEWS)/mlp_tile.lef FORCE
+	STAMP_EXTRA="$(TOP_VARIANT) $(DONT_USE_CELLS)" scripts/input_stamp.sh $@ $(TOP_INPUTS) $(TILE_VIEW_FILES)
+
+.PHONY: tile-report-placed top-report-placed tile-report-congestion top-report-congestion
 .PHONY: top-leaves tile-image top-image views tile-views top-views tile-place-views top-netlist pictures tile-eco top-eco signoff
 .PHONY: all tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-finish tile-step \
   top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-step check-floorplan test clean-tile clean-top
@@ -65,9 +95,6 @@ tile-step:
 
 # TOP
 # The top is built on the routed tile's views.
-$(TILE_VIEWS)/mlp_tile.lef:
-	$(MAKE) tile-views
-
 top-synth: $(TILE_VIEWS)/mlp_tile.lef
 	$(TOP_ORFS) synth
 
@@ -132,17 +159,26 @@ define level_views
 	cp $(1)/scan_chains.tsv $(2)/$(5)_scan_chains.tsv
 endef
 
-$(TILE_RESULTS)/6_final.gds:
+$(TILE_RESULTS)/6_final.gds: $(STAMP_DIR)/tile-flow
+	rm -rf $(BUILD_DIR)/mlp_tile/*/asap7/mlp_tile/$(TILE_VARIANT)
 	$(TILE_ORFS) finish
 
-$(TOP_RESULTS)/6_final.gds:
+$(TOP_RESULTS)/6_final.gds: $(STAMP_DIR)/top-flow
+	rm -rf $(BUILD_DIR)/mlp_top/*/asap7/mlp_top/$(TOP_VARIANT)
 	$(TOP_ORFS) finish
 
-tile-views: $(TILE_RESULTS)/6_final.gds
+$(TILE_VIEWS)/mlp_tile.lef: $(TILE_RESULTS)/6_final.gds $(STAMP_DIR)/tile-views
 	$(call level_views,$(TILE_RESULTS),$(TILE_VIEWS),$(TILE_ORFS),slow typical fast,mlp_tile)
 
-top-views: $(TOP_RESULTS)_eco/6_final.gds
+$(STAMP_DIR)/top-views: $(STAMP_DIR)/top-eco FORCE
+	scripts/input_stamp.sh $@ $< flow/scripts/write_abstract.tcl
+
+$(TOP_VIEWS)/mlp_top.lef: $(TOP_RESULTS)_eco/6_final.gds $(STAMP_DIR)/top-views
 	$(call level_views,$(TOP_RESULTS)_eco,$(TOP_VIEWS),$(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT)_eco,slow fast,mlp_top)
+
+tile-views: $(TILE_VIEWS)/mlp_tile.lef
+
+top-views: $(TOP_VIEWS)/mlp_top.lef
 
 views: tile-views top-views
 
@@ -179,6 +215,29 @@ top-leaves:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_leaves.tcl LEAVES_SOURCE=$(LEAVES_STAGE) \
 	  LEAVES_OUT=$(CURDIR)/build/leaves_$(TOP_VARIANT)_$(LEAVES_STAGE).tsv RUN_LOG_NAME_STEM=leaves_$(LEAVES_STAGE)
 	python3 scripts/leaves_summary.py build/leaves_$(TOP_VARIANT)_$(LEAVES_STAGE).tsv
+
+# STAGE REPORTS
+# Slack, worst paths and electrical misses of a placed stage
+# (flow/scripts/report_placed.tcl), and its congestion from a global route
+# in a scratch session (flow/scripts/report_congestion.tcl), for judging a
+# change at placement before anything is routed. Nothing is written back.
+REPORT_STAGE ?= 3_place
+
+tile-report-placed:
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl REPORT_STAGE=$(REPORT_STAGE) \
+	  REPORT_STAGE_SDC=$(REPORT_STAGE).sdc RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)
+
+top-report-placed:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl REPORT_STAGE=$(REPORT_STAGE) \
+	  REPORT_STAGE_SDC=$(REPORT_STAGE).sdc RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)
+
+tile-report-congestion:
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_congestion.tcl REPORT_STAGE=$(REPORT_STAGE) \
+	  RUN_LOG_NAME_STEM=congestion_$(REPORT_STAGE)
+
+top-report-congestion:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_congestion.tcl REPORT_STAGE=$(REPORT_STAGE) \
+	  RUN_LOG_NAME_STEM=congestion_$(REPORT_STAGE)
 
 # CHECKS
 # PICTURES
@@ -262,10 +321,20 @@ define level_eco
 	$(2) FLOW_VARIANT=$(3)_eco do-gds
 endef
 
-$(TILE_RESULTS)_eco/6_final.gds: $(TILE_RESULTS)/6_final.gds
+ECO_VARIABLES = $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_SLEW_MARGIN) \
+  $(ECO_LEAF_REACH) $(ECO_PORT_SKEW) $(ECO_PORT_SKIP) $(ECO_WIRE_DELAY) $(ECO_SPLIT_DELAY) \
+  $(ECO_SPLIT_LENGTH) $(ECO_SPLIT_BUFFER)
+
+$(STAMP_DIR)/tile-eco: $(STAMP_DIR)/tile-flow FORCE
+	STAMP_EXTRA="$(ECO_VARIABLES)" scripts/input_stamp.sh $@ $< flow/scripts/eco.tcl
+
+$(STAMP_DIR)/top-eco: $(STAMP_DIR)/top-flow FORCE
+	STAMP_EXTRA="$(ECO_VARIABLES)" scripts/input_stamp.sh $@ $< flow/scripts/eco.tcl
+
+$(TILE_RESULTS)_eco/6_final.gds: $(TILE_RESULTS)/6_final.gds $(STAMP_DIR)/tile-eco
 	$(call level_eco,$(TILE_RESULTS),$(TILE_ORFS),$(TILE_VARIANT))
 
-$(TOP_RESULTS)_eco/6_final.gds: $(TOP_RESULTS)/6_final.gds
+$(TOP_RESULTS)_eco/6_final.gds: $(TOP_RESULTS)/6_final.gds $(STAMP_DIR)/top-eco
 	$(call level_eco,$(TOP_RESULTS),$(TOP_ORFS),$(TOP_VARIANT))
 
 tile-eco: $(TILE_RESULTS)_eco/6_final.gds
