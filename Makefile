@@ -345,14 +345,16 @@ top-eco: $(TOP_RESULTS)_eco/6_final.gds
 # Both levels from the RTL to GDS, their views, the sign-off runs and the
 # project's own checks. Every step runs, and the target fails at the end if
 # any of them failed.
+# SIGNOFF_ARGS passes more flags to both runs, such as --record.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) tile-views
 	$(MAKE) top-views
 	failed=0; \
-	signoff run signoff/mlp_tile.toml -D run=$(TILE_VARIANT) -j $(SIGNOFF_JOBS) || failed=1; \
-	signoff run signoff/mlp_top.toml -D run=$(TOP_VARIANT)_eco -j $(SIGNOFF_JOBS) || failed=1; \
+	signoff run signoff/mlp_tile.toml -D run=$(TILE_VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/mlp_top.toml -D run=$(TOP_VARIANT)_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	TILE_VARIANT=$(TILE_VARIANT) TOP_VARIANT=$(TOP_VARIANT)_eco scripts/own_checks.sh || failed=1; \
 	exit $$failed
 
