@@ -296,12 +296,18 @@ ECO_PORT_SKEW ?= 30
 ECO_PORT_SKIP ?= scan_en rst_n aresetn
 ECO_WIRE_DELAY ?= 0.6
 # Long wires get a buffer half way along: on a setup path within the margin,
-# a wire of more than ECO_SPLIT_DELAY ps at SS; on any data net, the loads
-# over the slew bound that lie more than ECO_SPLIT_LENGTH um from their
-# driver.
-ECO_SPLIT_DELAY ?= 30
+# a wire of more than ECO_SPLIT_DELAY ps at SS, by ECO_SPLIT_SETUP_BUFFER;
+# on any data net, the loads over the slew bound that lie more than
+# ECO_SPLIT_LENGTH um from their driver, by ECO_SPLIT_BUFFER. A BUFx4f on
+# the setup path took 31 to 35 ps and drove its half wire slowly, so that a
+# 49.6 ps wire took 70.5 ps with it (trial final_eco_split, runs/top_eco.rst).
+ECO_SPLIT_DELAY ?= 40
 ECO_SPLIT_LENGTH ?= 60
 ECO_SPLIT_BUFFER ?= BUFx4f_ASAP7_75t_SL
+ECO_SPLIT_SETUP_BUFFER ?= BUFx12f_ASAP7_75t_SL
+# A buffer on a setup miss whose driver and loads (at most two) all lie
+# within ECO_UNBUFFER_REACH um of it is taken out.
+ECO_UNBUFFER_REACH ?= 20
 
 # The copy starts with empty logs and reports, since a timing round reads
 # the router report of the stage before it.
@@ -315,7 +321,8 @@ define level_eco
 	    ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	    ECO_LEAF_REACH=$(ECO_LEAF_REACH) ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_PORT_SKIP='$(ECO_PORT_SKIP)' \
 	    ECO_WIRE_DELAY=$(ECO_WIRE_DELAY) ECO_SPLIT_DELAY=$(ECO_SPLIT_DELAY) ECO_SPLIT_LENGTH=$(ECO_SPLIT_LENGTH) \
-	    ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) || exit 1; \
+	    ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) ECO_SPLIT_SETUP_BUFFER=$(ECO_SPLIT_SETUP_BUFFER) \
+	    ECO_UNBUFFER_REACH=$(ECO_UNBUFFER_REACH) || exit 1; \
 	  $(2) FLOW_VARIANT=$(3)_eco do-6_final.sdc do-6_report || exit 1; \
 	done
 	$(2) FLOW_VARIANT=$(3)_eco do-gds
@@ -323,7 +330,7 @@ endef
 
 ECO_VARIABLES = $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_SLEW_MARGIN) \
   $(ECO_LEAF_REACH) $(ECO_PORT_SKEW) $(ECO_PORT_SKIP) $(ECO_WIRE_DELAY) $(ECO_SPLIT_DELAY) \
-  $(ECO_SPLIT_LENGTH) $(ECO_SPLIT_BUFFER)
+  $(ECO_SPLIT_LENGTH) $(ECO_SPLIT_BUFFER) $(ECO_SPLIT_SETUP_BUFFER) $(ECO_UNBUFFER_REACH)
 
 $(STAMP_DIR)/tile-eco: $(STAMP_DIR)/tile-flow FORCE
 	STAMP_EXTRA="$(ECO_VARIABLES)" scripts/input_stamp.sh $@ $< flow/scripts/eco.tcl

@@ -245,3 +245,100 @@ What was run, and what was not:
   itself.
 - ``make top-eco`` has not been run again from ``final`` with the committed
   script.
+
+Long wires: first trial (top-final_eco_split)
+---------------------------------------------
+
+The two misses left by the second round both sat on long wires. The worst
+setup path (``g_tile[7]``'s ``result_valid`` to the enable of
+``u_result_unit.g_entry[0].u_entry_gate``, -10.2 ps at SS) runs from the
+tile at y = 59 um up to logic at the west edge at y = 321 to 336 um and back
+down to the gate at y = 209 um. On the way it lost 49.6 ps on the 137 um
+wire into ``place15709`` and 73.9 ps on the 174 um wire into the gate's
+enable, which then saw 224 ps of slew and a setup time of 67.4 ps (the
+second path, to ``g_entry[1]``, -6.8 ps, shares all but its last wires).
+The five slew pins were at the far end of 90 to 140 um nets whose drivers
+the flow's repair had placed beside the source.
+
+The timing rounds now split such wires with a buffer half way along, placed
+by hand and inserted with ``insert_buffer`` before any other repair (see
+``LONG WIRES`` in ``flow/scripts/eco.tcl``). A preview on ``final_eco``
+(unrouted, new nets timed without wires) split 30 wires and estimated
++13.4 ps of setup.
+
+``make top-eco`` then ran from ``final`` with the committed script
+(196506d: ``ECO_ROUNDS`` 3, every split by BUFx4f, setup wires over 30 ps,
+slew loads beyond 60 um). It is the first ``make top-eco`` run of the clock
+stage and the timing rounds in one go::
+
+   [INFO FLW-0950] ECO: 34 cells added, 170 nets rerouted.           (clock stage)
+   worst slack max -79.89 / worst slack min -38.45                   (its report)
+   [INFO FLW-0957] ECO setup before the branch round 0: 9 paths within the margin, 66 cells swapped, worst setup -14.0 ps.
+   [INFO FLW-0990] ECO: _12296_ (137 um, setup, 50.9 ps of wire) split at (51.1, 168.6) for 1 loads.
+   [INFO FLW-0990] ECO: u_result_unit.g_entry\[0\].u_entry_gate.enable (174 um, setup, 73.2 ps of wire) split at (27.9, 272.4) for 1 loads.
+   [INFO FLW-0992] ECO: 58 long wires split.
+   [INFO RSZ-0032] Inserted 1156 hold buffers.
+   [INFO FLW-0950] ECO: 1230 cells added, 2207 nets rerouted.
+   [ERROR DRT-1231] Pin u_result_unit.g_entry\[0\].packet\[247\]$_DFF_P_/D does not have access point
+   [INFO FLW-0988] ECO: 275 router violations left (attempt 2); the wires of their 215 signal nets are destroyed and routed again.
+   [INFO DRT-0199]   Number of violations = 275.                      (after 37 passes)
+
+The clock stage gave the same figures as the earlier hand-continued one.
+Round 1's report (flow extraction):
+
++-----------------------------+-----------------+------------------------+
+| Figure                      | Round 1 before  | Round 1 with the       |
+|                             | (final_eco)     | splits                 |
++=============================+=================+========================+
+| Setup at SS                 | -10.1 ps        | -21.6 ps (TNS -35.5)   |
++-----------------------------+-----------------+------------------------+
+| Hold                        | +9.5 ps         | +8.8 ps                |
++-----------------------------+-----------------+------------------------+
+| Flow slew misses            | 43 before the   | 0                      |
+|                             | round, some     |                        |
+|                             | left            |                        |
++-----------------------------+-----------------+------------------------+
+| Router violations           | 258             | 275                    |
++-----------------------------+-----------------+------------------------+
+
+The slew splits worked: no pin is left over the limit in the flow's report.
+The setup splits did not. The path report of round 1 (SS, routed)::
+
+   _24847_/Y (AND2x6)          764.3
+   eco_split_126443/A           775.6   (11.4 ps of wire, 48.0 ps slew)
+   eco_split_126443/Y (BUFx4f)  806.8   (31.2 ps)
+   place15709/A                 834.8   (27.9 ps of wire, 90.7 ps slew)
+   ...
+   _27639_/Y (AND2x6)          1012.9
+   eco_split_126444/A          1036.4   (23.5 ps of wire)
+   eco_split_126444/Y (BUFx4f) 1072.0   (35.5 ps)
+   g_entry[0] gate/ENA         1099.0   (27.0 ps of wire, 88.5 ps slew)
+   library setup time            46.7   (was 67.4)
+
+The 49.6 ps wire took 70.5 ps with its buffer, so both paths lost about
+10 ps there (``g_entry[1]`` -6.8 to -21.6 ps). The wire into the enable
+took 86.0 ps with its buffer against 73.9 ps, but the enable's lower slew
+cut the gate's setup time by 20.7 ps, a net gain of about 8 ps
+(``g_entry[0]`` -13.9 ps). A BUFx4f is too weak for these wires: it drove
+its 68 um half in 28 ps where the AND2x6 drove the other half in 11 ps.
+
+The run was stopped in round 2, since its third round would have split the
+32.9 ps wire after ``place15709`` in the same way. The folders are kept as
+``final_eco_split``, and ``final_eco`` is again the run signed off in
+commit 783cfc4.
+
+The round's second detailed route, of the same guides with only the
+violating nets' wires destroyed, ran 37 passes and left all 275 violations,
+after about 25 minutes. The earlier second round, which routed those nets
+through a new incremental global route, had ended at 0.
+
+Changes that follow (``flow/scripts/eco.tcl``, ``Makefile``):
+
+- Setup splits take ``ECO_SPLIT_SETUP_BUFFER`` (BUFx12f), and only wires
+  over 40 ps (``ECO_SPLIT_DELAY``). Slew splits keep BUFx4f.
+- The second detailed route of the same guides is dropped. Violations go
+  to the next round, which routes their nets through a new global route.
+- A net that stopped the router with DRT-1231 is written to
+  ``6_eco_access.txt``, and later rounds route it again from the start.
+  Every round so far has hit ``packet[247]/D`` and paid about 25 minutes
+  for a retry.

@@ -465,7 +465,13 @@ proc remove_spare_hold_buffers {} {
 # on a path within ECO_SETUP_MARGIN of a setup miss, each wire whose delay
 # at the slow corner exceeds ECO_SPLIT_DELAY ps, and on any net, the loads
 # more than ECO_SPLIT_LENGTH um from their driver whose slew is over the
-# bound. The names and places are read in full before the first insertion,
+# bound. A setup split takes ECO_SPLIT_SETUP_BUFFER and a slew split
+# ECO_SPLIT_BUFFER. In the first trial both took BUFx4f: the 58 slew splits
+# left no slew miss, but on the setup path the buffer took 31 to 35 ps and
+# drove its half of the wire in 27 to 28 ps, so the 137 um wire went from
+# 49.6 ps to 70.5 ps with its buffer and setup from -10.2 to -21.6 ps; the
+# enable's split still gained 8 ps, mostly in the gate's setup time (67.4 to
+# 46.7 ps at 224 and 89 ps of slew). The names and places are read in full before the first insertion,
 # since two trials that read the timer between raw database edits crashed
 # OpenROAD; the insertions go through insert_buffer, which keeps the timer
 # informed.
@@ -530,7 +536,7 @@ proc long_wire_plans {} {
       set delay [expr {max($delay, [pin_arrival $pin $edge] - [pin_arrival $driver_pin $edge])}]
     }
     if {$delay <= $::env(ECO_SPLIT_DELAY)} continue
-    dict lappend plans [$net getName] [list $name [format "setup, %.1f ps of wire" $delay]]
+    dict lappend plans [$net getName] [list $name [format "setup, %.1f ps of wire" $delay] setup]
   }
   # Slew: far loads over the bound on any data net.
   set reach [expr {$::env(ECO_SPLIT_LENGTH) * $dbu}]
@@ -548,7 +554,7 @@ proc long_wire_plans {} {
       if {[sta::is_clock $pin]} continue
       set slew [get_property $pin slew_max]
       if {$slew <= $bound} continue
-      dict lappend plans [$net getName] [list [get_full_name $pin] [format "slew %.1f ps" $slew]]
+      dict lappend plans [$net getName] [list [get_full_name $pin] [format "slew %.1f ps" $slew] slew]
     }
   }
   # One buffer a net, half way from the driver to the centre of the loads
@@ -573,8 +579,10 @@ proc long_wire_plans {} {
       utl::info FLW 991 "ECO: no place outside the macros to split $net_name."
       continue
     }
+    set buffer $::env(ECO_SPLIT_BUFFER)
+    if {"setup" in [lmap entry $entries { lindex $entry 2 }]} { set buffer $::env(ECO_SPLIT_SETUP_BUFFER) }
     lappend result [list $net_name $names $point [lindex $entries 0 1] \
-      [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]]
+      [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}] $buffer]
   }
   return $result
 }
@@ -589,17 +597,82 @@ proc fresh_name {prefix} {
 proc split_long_wires {plans} {
   set index 0
   foreach plan $plans {
-    lassign $plan net_name names point reason length
+    lassign $plan net_name names point reason length buffer
     set pins [lmap name $names { sta::find_pin $name }]
     set name [fresh_name eco_split]
-    insert_buffer -load_pins $pins -buffer_cell $::env(ECO_SPLIT_BUFFER) -location $point \
+    insert_buffer -load_pins $pins -buffer_cell $buffer -location $point \
       -buffer_name $name -net_name ${name}_net
     incr index
     lappend ::eco_net_names $net_name
-    utl::info FLW 990 [format "ECO: %s (%.0f um, %s) split at (%.1f, %.1f) for %d loads." \
-      $net_name $length $reason {*}$point [llength $names]]
+    utl::info FLW 990 [format "ECO: %s (%.0f um, %s) split at (%.1f, %.1f) for %d loads by %s." \
+      $net_name $length $reason {*}$point [llength $names] $buffer]
   }
   return $index
+}
+
+# LOCAL BUFFERS ON SETUP MISSES
+# A buffer that drives one or two pins beside it, from a driver beside it,
+# serves neither a long wire nor a large load, and on a failing path it is
+# only delay: after the first split trial round, g_entry[1]'s path
+# (-11.7 ps) passed rebuffer24659 (BUFx3, 19.6 ps, 1.7 fF of load), 14 um
+# from its driver. Such a buffer on a setup miss, with every pin within
+# ECO_UNBUFFER_REACH um of it and over 12 ps of delay, is taken out when
+# its hold room (as for the hold buffers above) stays above the hold
+# margin; one a path, the slowest. The candidates are read before any edit
+# and taken out last, with no timer query after them, since raw database
+# edits followed by timer queries and repair crashed OpenROAD in trials.
+proc local_setup_buffers {} {
+  set block [ord::get_db_block]
+  set reach [expr {$::env(ECO_UNBUFFER_REACH) * [$block getDbUnitsPerMicron]}]
+  set ends [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max 0 -sort_by_slack]
+  set paths {}
+  foreach end $ends {
+    set names {}
+    foreach pin [[$end path] pins] {
+      if {[sta::is_clock $pin]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUFx* [[$inst getMaster] getName]] || [string match eco_split_* [$inst getName]]} continue
+      lappend names [$inst getName]
+    }
+    lappend paths $names
+  }
+  set plans {}
+  foreach names $paths {
+    set best {}
+    foreach name $names {
+      set inst [$block findInst $name]
+      set out_net [[$inst findITerm Y] getNet]
+      set in_net [[input_iterm $inst] getNet]
+      set driver [$in_net getFirstOutput]
+      if {[llength [$out_net getBTerms]] || $driver eq "NULL"} continue
+      lassign [$inst getLocation] x y
+      set pins [list $driver]
+      foreach iterm [$out_net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend pins $iterm }
+      }
+      if {[llength $pins] > 3} continue
+      set near 1
+      foreach iterm $pins {
+        lassign [$iterm getAvgXY] ok px py
+        if {abs($px - $x) + abs($py - $y) > $reach} { set near 0 }
+      }
+      if {!$near} continue
+      set delay 0.0
+      foreach edge {rise fall} {
+        set delay [expr {max($delay, [get_property [get_pins $name/Y] arrival_max_$edge]
+          - [get_property [get_pins $name/A] arrival_max_$edge])}]
+      }
+      set room [expr {[get_property [get_pins $name/Y] slack_min]
+        - ([get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise])}]
+      if {$delay < 12.0 || $room < $::env(ECO_HOLD_MARGIN)} continue
+      if {![llength $best] || $delay > [lindex $best 1]} { set best [list $name $delay $room] }
+    }
+    if {[llength $best] && [lindex $best 0] ni [lmap plan $plans { lindex $plan 0 }]} { lappend plans $best }
+  }
+  return $plans
 }
 
 # STAGES
@@ -637,6 +710,14 @@ if {$stage eq "clock"} {
   lassign [router_violations $::env(REPORTS_DIR)/6_eco_drc.rpt] violations violation_nets
   utl::info FLW 986 "ECO: the last detailed route left $violations violations on [llength $violation_nets] signal nets."
   set ::eco_net_names $violation_nets
+  set access $::env(REPORTS_DIR)/6_eco_access.txt
+  if {[file exists $access]} {
+    set channel [open $access]
+    set access_nets [lsort -unique [split [string trim [read $channel]]]]
+    close $channel
+    utl::info FLW 993 "ECO: [llength $access_nets] nets that had a pin without access point are routed again: $access_nets"
+    lappend ::eco_net_names {*}$access_nets
+  }
   set split_plans [long_wire_plans]
   utl::info FLW 989 "ECO: [llength $split_plans] long wires to be split."
   set act [expr {[sta::worst_slack_cmd min] < 0.0 || [sta::worst_slack_cmd max] < 0.0 || $slew_misses > 0
@@ -728,6 +809,14 @@ if {$act} {
         dict set before $name [list [[$inst getMaster] getName] $old_location]
       }
     }
+    set unbuffer_plans [local_setup_buffers]
+    foreach plan $unbuffer_plans {
+      lassign $plan name delay room
+      set kept_net [bypass_buffer [$block findInst $name]]
+      if {$kept_net eq ""} continue
+      lappend ::eco_net_names $kept_net
+      utl::info FLW 994 [format "ECO: %s taken off a setup miss (%.1f ps of delay, %.1f ps of hold room)." $name $delay $room]
+    }
   }
 
   set locked {}
@@ -781,9 +870,15 @@ if {$act} {
   }
   global_route -end_incremental
   # The router can stop with DRT-1231 on a pin that it finds no access
-  # point for, on a net that was not touched (round 2 on run final:
-  # u_result_unit.g_entry[0].packet[247]/D). The wires of that pin's net
-  # are destroyed too and the router runs again.
+  # point for, on a net that was not touched (round 2 on run final, and
+  # every round since: u_result_unit.g_entry[0].packet[247]/D). The wires
+  # of that pin's net are destroyed too and the router runs again, and the
+  # net is written to 6_eco_access.txt, whose nets the next round routes
+  # again from the start.
+  # Violations that the router leaves are left to the next round, whose
+  # incremental global route takes their nets again: a second detailed
+  # route of the same guides, with only their wires destroyed, left all 275
+  # of the first split trial's round 1 in place, after 25 minutes.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
@@ -791,14 +886,10 @@ if {$act} {
     set log [utl::teeStringEnd]
     if {!$failed} {
       lassign [router_violations $::env(REPORTS_DIR)/6_eco_drc.rpt] violations violation_nets
-      if {!$violations || [info exists cleaned]} break
-      set cleaned 1
-      foreach name $violation_nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      if {$violations} {
+        utl::info FLW 988 "ECO: $violations router violations left on [llength $violation_nets] signal nets, for the next round."
       }
-      utl::info FLW 988 "ECO: $violations router violations left (attempt $attempt); the wires of their [llength $violation_nets] signal nets are destroyed and routed again."
-      continue
+      break
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
     if {![llength $pins] || $attempt >= 4} {
@@ -810,6 +901,9 @@ if {$act} {
       if {$inst eq "NULL"} { utl::error FLW 970 "ECO: no instance for the pin $pin." }
       set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      set channel [open $::env(REPORTS_DIR)/6_eco_access.txt a]
+      puts $channel [$net getName]
+      close $channel
       utl::info FLW 968 "ECO: $pin has no access point (attempt $attempt); the wires of [$net getName] are destroyed."
     }
   }
