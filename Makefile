@@ -202,8 +202,11 @@ endef
 tile-image:
 	$(call layout_image,$(TILE_RESULTS),$(BUILD_DIR)/mlp_tile/reports/asap7/mlp_tile/$(TILE_VARIANT),,2400,760)
 
+# TOP_IMAGE_RUN names another top run folder to draw.
+TOP_IMAGE_RUN ?= $(TOP_VARIANT)_eco
+
 top-image:
-	$(call layout_image,$(TOP_RESULTS)_eco,$(BUILD_DIR)/mlp_top/reports/asap7/mlp_top/$(TOP_VARIANT)_eco,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/mlp_tile.lef,800,1900)
+	$(call layout_image,$(BUILD_DIR)/mlp_top/results/asap7/mlp_top/$(TOP_IMAGE_RUN),$(BUILD_DIR)/mlp_top/reports/asap7/mlp_top/$(TOP_IMAGE_RUN),$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/mlp_tile.lef,800,1900)
 
 # CLOCK LEAVES
 # Every clock leaf of a top stage with its gate, registers and arrival at

@@ -55,4 +55,6 @@ top-final_eco,mlp_top,5f0ecc6,eco round 2,-10.2,-17.1,+9.1,0,0,,"the 205 nets na
 top-final_eco,mlp_top,5f0ecc6,sign-off,-10.2,-17.1,+9.1 (SS),0,0,4516,"whole run with --record: SIGNOFF OPEN, 26 checks pass (DRC 1781 s, LVS, routing 558,940 um, clocks with port skew 32.8 ps of 44.45 at SS and clock slew 44.8 ps at TT, power 133.2 mW, IR 1.49%, bench, mutants, gate simulation); open equiv and rtl (tool rows), slack (setup -10.2 ps, 2 endpoints), electrical (5 slew pins at SS, 3 at TT and FF)"
 top-final_eco_split,mlp_top,196506d,eco clock stage,-79.9,-298,-38.5,0,0,,"make top-eco from final with the committed script (ECO_ROUNDS 3, long-wire splits by BUFx4f over 30 ps or 60 um); the clock stage reproduced the earlier hand-continued clock stage's figures exactly"
 top-final_eco_split,mlp_top,196506d,eco round 1,-21.6,-35.5,+8.8,0,275,,"66 SLVT swaps; 58 long wires split (2 on the setup path, 56 far loads over the slew bound) and 16 slew buffers; 1156 hold buffers; 2207 nets rerouted; DRT-1231 retry, then 275 violations, unchanged by a second route of the same guides; flow slew misses 0 (were 43); setup worse than the 49.6 ps wire it split (70.5 ps with its BUFx4f); stopped in round 2"
-top-final_eco_trial,mlp_top,working copy of a7fe0bf,eco round 3,-11.7,-11.7,+7.6,0,0,,"one timing round of the revised eco.tcl (setup splits by BUFx12f over 40 ps, slew splits by BUFx4f) on a copy of top-final_eco, by hand with the Makefile's ECO variables: 2 setup and 28 slew splits, 17 hold buffers, 95 nets rerouted, no DRT-1231 (net25864 routed again from the start); sign-off --only slack,clocks,electrical: electrical passes at every corner (was 5 slew pins at SS), clocks pass (port skew 37.1 ps), hold +11.3/+15.5/+7.6 ps, setup -11.7 ps on 1 endpoint (g_entry[1]; g_entry[0] +6.6)"
+top-final_eco_trial,mlp_top,5d29167 less the local-buffer removal,eco round 3,-11.7,-11.7,+7.6,0,0,,"one timing round of the revised eco.tcl (setup splits by BUFx12f over 40 ps, slew splits by BUFx4f) on a copy of top-final_eco, by hand with the Makefile's ECO variables: 2 setup and 28 slew splits, 17 hold buffers, 95 nets rerouted, no DRT-1231 (net25864 routed again from the start); sign-off --only slack,clocks,electrical: electrical passes at every corner (was 5 slew pins at SS), clocks pass (port skew 37.1 ps), hold +11.3/+15.5/+7.6 ps, setup -11.7 ps on 1 endpoint (g_entry[1]; g_entry[0] +6.6)"
+top-final_eco_trial2,mlp_top,5d29167,eco round 4,+4.0,0,+9.9,0,0,,"one timing round of eco.tcl at 5d29167 on a copy of top-final_eco_trial, by hand with the Makefile's ECO variables: rebuffer24659 (BUFx3, 19.6 ps, 121 ps of hold room) taken off g_entry[1]'s path, 6 hold buffers, 14 nets rerouted, 0 router violations; flow report: setup +4.0 ps, hold +9.9 ps, no slew, cap or fanout miss"
+top-final_eco_trial2,mlp_top,5d29167,sign-off,+4.0,0,+9.9 (FF),0,0,4522,"whole run with --record: SIGNOFF OPEN, 28 checks pass (slack, electrical, clocks with port skew 37.1 ps and clock slew 44.9 ps, DRC 1572 s, LVS, routing 559,898 um, power 133.2 mW, IR 1.49%, bench, mutants, gate simulation, faults); open equiv and rtl on tool rows only; own checks 9 of 10 (flat timing -8.5 ps setup at SS, FF passes; scan shift passes on 17 chains; top 5.9% SLVT)"

@@ -342,3 +342,102 @@ Changes that follow (``flow/scripts/eco.tcl``, ``Makefile``):
   ``6_eco_access.txt``, and later rounds route it again from the start.
   Every round so far has hit ``packet[247]/D`` and paid about 25 minutes
   for a retry.
+
+Long wires: revised rounds on top-final_eco (top-final_eco_trial, _trial2)
+-------------------------------------------------------------------------
+
+With too little session left for a whole ``make top-eco`` (its three
+detailed routes and their retries took over 80 minutes for round 1 alone),
+the revised timing round was run by hand on a copy of the signed-off
+``top-final_eco``, with the Makefile's ECO variables, through ``make
+top-step ... run RUN_SCRIPT=...`` and ``do-6_final.sdc do-6_report
+do-gds``, from a frozen copy of the script:
+
+- ``top-final_eco_trial``: one round of ``eco.tcl`` as in 5d29167 but
+  without the local-buffer removal. ``6_eco_access.txt`` was seeded by
+  hand with ``net25864``, the net of ``packet[247]/D`` that had stopped the
+  router in every earlier round.
+- ``top-final_eco_trial2``: one more round, of ``eco.tcl`` at 5d29167, on a
+  copy of the first.
+
+The first round split the same two setup wires by BUFx12f and 28 slew
+wires by BUFx4f::
+
+   [INFO FLW-0993] ECO: 1 nets that had a pin without access point are routed again: net25864
+   [INFO FLW-0990] ECO: _12296_ (137 um, setup, 50.9 ps of wire) split at (51.1, 168.6) for 1 loads by BUFx12f_ASAP7_75t_SL.
+   [INFO FLW-0990] ECO: u_result_unit.g_entry\[0\].u_entry_gate.enable (174 um, setup, 75.6 ps of wire) split at (27.9, 272.4) for 1 loads by BUFx12f_ASAP7_75t_SL.
+   [INFO FLW-0992] ECO: 30 long wires split.
+   [INFO RSZ-0032] Inserted 17 hold buffers.
+   [INFO FLW-0950] ECO: 47 cells added, 95 nets rerouted.
+   [INFO DRT-0199]   Number of violations = 0.
+
+No DRT-1231 came. ``signoff run ... -D run=final_eco_trial --only
+slack,clocks,electrical``:
+
+- ``electrical`` passes at every corner; the slew row of
+  ``signoff/pending`` had become stale ("nothing fails under the pending
+  row").
+- ``clocks`` passes (port skew 37.1 ps of 44.45).
+- Hold is met (+11.3 ps at SS, +15.5 at TT, +7.6 at FF).
+- Setup misses by -11.7 ps on 1 endpoint, ``g_entry[1]``'s gate.
+
+``g_entry[0]`` now passes at +6.6 ps (was -10.2): its enable's BUFx12f
+drove the second half in 23.9 ps at 74 ps of slew, and the gate's setup
+time fell to 46.0 ps. The 137 um wire did not gain: its second half,
+driven by the BUFx12f, still took 25.4 ps, so the wire and its buffer took
+64.0 ps against 49.6 ps, and only ``place15709``'s faster input slew
+(78 ps, was 152) bought it back (``place15709/Y`` 859.2 ps, was 857.0).
+That half runs in the channel at x = 51 um between the SRAM column and the
+tiles, and its delay is the wire's own, not its driver's.
+
+``g_entry[1]``'s path (-11.7 ps) then passed ``rebuffer24659``, a BUFx3
+with 19.6 ps of delay, 1.7 fF of load and its driver 14 um away. The second
+round took it out::
+
+   [INFO FLW-0994] ECO: rebuffer24659 taken off a setup miss (19.6 ps of delay, 121.0 ps of hold room).
+   [INFO RSZ-0032] Inserted 6 hold buffers.
+   [INFO FLW-0950] ECO: 6 cells added, 14 nets rerouted.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Flow report of ``top-final_eco_trial2``: setup +4.0 ps, hold +9.9 ps, no
+slew, capacitance or fanout miss. Its whole sign-off run is below.
+
++------------------------+-----------------+-----------------+-----------------+
+| Figure                 | top-final_eco   | _trial          | _trial2         |
++========================+=================+=================+=================+
+| Setup at SS (flow)     | -10.2 ps, 2     | -11.7 ps, 1     | +4.0 ps         |
+|                        | endpoints       | endpoint        |                 |
++------------------------+-----------------+-----------------+-----------------+
+| Hold (flow)            | +9.1 ps         | +7.6 ps         | +9.9 ps         |
++------------------------+-----------------+-----------------+-----------------+
+| Slew misses (flow)     | 5               | 0               | 0               |
++------------------------+-----------------+-----------------+-----------------+
+| Cells added, nets      |                 | 47, 95          | 6, 14           |
+| rerouted               |                 |                 |                 |
++------------------------+-----------------+-----------------+-----------------+
+
+What this does not show: that ``make top-eco`` from ``final`` with the
+committed script reaches the same place. The two rounds ran on the
+hand-continued ``top-final_eco``, not after the committed clock stage and
+rounds, and ``6_eco_access.txt`` was seeded by hand for the first of them.
+
+Whole sign-off run of ``top-final_eco_trial2`` (``signoff run
+signoff/mlp_top.toml -D run=final_eco_trial2 -j 8 --record``), after the
+pending rows for setup and data slew were removed::
+
+   PASS  electrical   13 of 13 items passed, 102 s
+   PASS  slack        36 of 36 items passed, 104 s
+   OPEN  equiv        5 of 6 items passed, 107 s
+   PASS  clocks       16 of 16 items passed, 360 s
+   PASS  lvs          7 of 7 items passed, 445 s
+   PASS  routing      6 of 6 items passed, 542 s
+   PASS  ir           2 of 2 items passed, 633 s
+   OPEN  rtl          5 of 6 items passed, 868 s
+   PASS  drc          3 of 3 items passed, 1572 s
+   SIGNOFF OPEN mlp_top (not signed off): 28 passed; open: equiv, rtl; not applicable: frozen, antenna, rebuilt, record
+
+Figures: setup +4.0 ps at SS (+151.6 at TT, +219.6 at FF); hold +11.4 ps at
+SS, +15.4 at TT, +9.9 at FF; port skew 37.1 ps; clock slew 44.9 ps at TT;
+559,898 um of wire, 0 router violations, 0 DRC violations; 133.2 mW; IR
+drop 1.49%. ``equiv`` and ``rtl`` fail only on the tiles' 16 rewired
+``scan_in`` pins, under their ``tool:`` rows.

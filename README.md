@@ -15,15 +15,20 @@ The picture shows the placed top (run `top-final`): the SRAMs in two
 sub-columns of the west spine, the eight tiles in one column east of it, and
 the top's own cells in green. `make pictures` draws it from the run database,
 and `make top-image` and `make tile-image` draw the routed levels
-(`runs/images/mlp_top_routed.png` of `top-final_eco`,
+(`runs/images/mlp_top_routed.png` of `top-final_eco_trial2`,
 `runs/images/mlp_tile_routed.png` of `tile-main4`).
 
 The tile is **signed off**: its whole sign-off run (`tile-main4`) ends
 SIGNOFF PASS, and did again when `make signoff` rebuilt it from a clean clone.
 The block as a whole is **not signed off**. The top (`top-final`, judged
-after the ECO stage as `top-final_eco`) is routed to GDS with no router
-violation. Its whole sign-off run ends SIGNOFF OPEN: 26 checks pass, and
-every miss stands in `signoff/pending` with its figure (see "Open items").
+after the ECO stage as `top-final_eco_trial2`) is routed to GDS with no
+router violation. Its whole sign-off run ends SIGNOFF OPEN: 28 checks pass,
+timing, slew, clocks, DRC and LVS among them, and only `equiv` and `rtl`
+stay open, on `tool:` rows of `signoff/pending` (see "Open items").
+`top-final_eco_trial2` was made by hand: two timing rounds of the committed
+ECO script on the earlier `top-final_eco`, itself continued by hand. One
+`make top-eco` with the committed script has not been run
+(`runs/top_eco.rst`).
 
 RTL freeze
 ----------
@@ -58,21 +63,21 @@ Targets and results
 | Hold at every corner, tile | 0 ps | +11.4 ps | whole sign-off run of `tile-main4` | 11f2c83 |
 | Power, tile | within the static IR limit | 8.07 mW on the tile bench | whole sign-off run of `tile-main4` | 11f2c83 |
 | Clock skew at SS, top | no limit beyond the port checks | 118.3 ps over the top's `clk` registers (496.0 to 614.3 ps) after the tree; flat timing of the routed `top-final` reads 211.6 ps over all registers, tiles included | `top-final`, after the tree and `scripts/flat_timing.sh` | a94431b |
-| Clock slew at TT, top | at most 60 ps at register clock pins | 44.8 ps (run `top-final`: 191.5 ps at 32 pins, before the ECO stage's buffers for far register groups) | whole sign-off run of `top-final_eco` | 5f0ecc6 |
-| Port-register skew, top | within 44.45 ps of the mean | 32.8 ps at SS (`result_data[74]`), none of 281 over; 81.0 ps before the ECO's clock stage | whole sign-off run of `top-final_eco` | 5f0ecc6 |
-| Data slew, top | at most 320 ps | 5 pins over at SS (worst 357.1 ps), 3 at TT and FF, at the far end of 90 to 140 um nets; the thirty SRAM gates' outputs (383 to 413 ps) pass after the clock stage | whole sign-off run of `top-final_eco` | 5f0ecc6 |
+| Clock slew at TT, top | at most 60 ps at register clock pins | 44.9 ps (run `top-final`: 191.5 ps at 32 pins, before the ECO stage's buffers for far register groups) | whole sign-off run of `top-final_eco_trial2` | 5d29167 |
+| Port-register skew, top | within 44.45 ps of the mean | 37.1 ps at SS, none of 281 over; 81.0 ps before the ECO's clock stage | whole sign-off run of `top-final_eco_trial2` | 5d29167 |
+| Data slew, top | at most 320 ps | none over at any corner; 5 pins at SS (worst 357.1 ps) and 3 at TT and FF in `top-final_eco`, at the far end of 90 to 140 um nets, before the long-wire splits | whole sign-off run of `top-final_eco_trial2` | 5d29167 |
 | Outline | tile at 58%, top at 52%, top about 1:2.5 | tile 124.4 x 36.2 um, top 186.9 x 460.9 um (1:2.47) | `tile-main4`, `top-final` | 1f7362d |
-| Vt mix per level | SLVT at most 32%, RVT at least 30% | tile 16.2% SLVT and 69.2% RVT; top 5.8% SLVT and 62.4% RVT after the ECO stage, both routed | `scripts/vt_mix.tcl` on `tile-main4` and `top-final_eco` | 5f0ecc6 |
-| Scan shift | every chain shifts | tile: 2 chains of 610 flops pass; top: 17 chains pass, 16 through the tiles | `scripts/scan_shift_check.py` on `tile-main4` and `top-final_eco` | 5f0ecc6 |
+| Vt mix per level | SLVT at most 32%, RVT at least 30% | tile 16.2% SLVT and 69.2% RVT; top 5.9% SLVT and 62.4% RVT after the ECO stage, both routed | `scripts/vt_mix.tcl` on `tile-main4` and `top-final_eco_trial2` | 5d29167 |
+| Scan shift | every chain shifts | tile: 2 chains of 610 flops pass; top: 17 chains pass, 16 through the tiles | `scripts/scan_shift_check.py` on `tile-main4` and `top-final_eco_trial2` | 5d29167 |
 | Sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks (27 in the clean rebuild, which also ran `record`) | whole `signoff run` of `tile-main4`, `runs/signoff.csv` | 11f2c83, rebuilt at a94431b |
 | `make signoff` from a clean clone | runs end to end | ran in 2 h 40 min at 8 threads: tile PASS, top SIGNOFF FAIL (stale pending rows and figures that moved from the recorded run, besides the open misses), own checks 8 of 10 pass (flat timing fails) | clean clone of a94431b | a94431b |
-| Setup at SS, top | 0 ps | -10.2 ps, 2 of 14,900 endpoints (`g_tile[7]`'s `result_valid` to the result FIFO's entry gate); -36.1 ps before the ECO stage | whole sign-off run of `top-final_eco` | 5f0ecc6 |
-| Hold at every corner, top | 0 ps | +9.1 ps at SS, +15.3 ps at TT, +9.8 ps at FF; -14.6 ps at FF on 195 endpoints before the ECO stage | whole sign-off run of `top-final_eco` | 5f0ecc6 |
-| Static IR drop, top | at most 2% (3% with the tile) | 1.49% (10.4 mV), fed over its M9 straps | whole sign-off run of `top-final_eco` | 5f0ecc6 |
-| Power, top | 2 mW per SRAM assumed | 133.2 mW with eight tiles and fifteen SRAMs | whole sign-off run of `top-final_eco` | 5f0ecc6 |
-| Routing, top | 0 violations, signals to M7, M8 and M9 for power | 0 router violations, 558,940 um of wire, none on M8 or M9 | `top-final_eco`, sign-off's `routing` | 5f0ecc6 |
-| Flat timing across the hierarchy | met | setup -22.7 ps at SS (tile 7's `result_valid` to the result FIFO's entry gate, -10.2 ps in the top's own sign-off), hold met (+9.1 ps at SS, +5.8 ps at FF) (func mode) | `scripts/flat_timing.sh` on the sign-off runs' netlists and parasitics | 5f0ecc6 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, including DRC, LVS, routing, clocks, structure, power, IR, bench, mutants, gate simulation, levels and faults; open: equiv, rtl (tool rows), slack (setup), electrical (data slew) | whole `signoff run` of `top-final_eco` with `--record`, `runs/signoff.csv` | 5f0ecc6 |
+| Setup at SS, top | 0 ps | +4.0 ps; -10.2 ps on 2 endpoints in `top-final_eco` (`g_tile[7]`'s `result_valid` to the result FIFO's entry gates), -36.1 ps before the ECO stage | whole sign-off run of `top-final_eco_trial2` | 5d29167 |
+| Hold at every corner, top | 0 ps | +11.4 ps at SS, +15.4 ps at TT, +9.9 ps at FF; -14.6 ps at FF on 195 endpoints before the ECO stage | whole sign-off run of `top-final_eco_trial2` | 5d29167 |
+| Static IR drop, top | at most 2% (3% with the tile) | 1.49% (10.4 mV), fed over its M9 straps | whole sign-off run of `top-final_eco_trial2` | 5d29167 |
+| Power, top | 2 mW per SRAM assumed | 133.2 mW with eight tiles and fifteen SRAMs | whole sign-off run of `top-final_eco_trial2` | 5d29167 |
+| Routing, top | 0 violations, signals to M7, M8 and M9 for power | 0 router violations, DRC clean, 559,898 um of wire, none on M8 or M9 | `top-final_eco_trial2`, sign-off's `routing` and `drc` | 5d29167 |
+| Flat timing across the hierarchy | met | setup -8.5 ps at SS (tile 7's `result_valid` to the result FIFO's entry gates, +4.0 ps and more in the top's own sign-off), hold met (+11.4 ps at SS, +7.3 ps at FF) (func mode) | `scripts/flat_timing.sh` on the sign-off runs' netlists and parasitics of `top-final_eco_trial2` | 5d29167 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, including slack, electrical, clocks, DRC, LVS, routing, structure, power, IR, bench, mutants, gate simulation, levels and faults; open: equiv and rtl, on `tool:` rows only (`top-final_eco`: 26 pass, slack and electrical open as well) | whole `signoff run` of `top-final_eco_trial2` with `--record`, `runs/signoff.csv` | 5d29167 |
 
 Using it
 --------
@@ -114,18 +119,19 @@ to fail on a bad input in `tests/`:
 | `scripts/reset_x_check.sh` | Four-state Icarus simulation in which no control output is unknown after reset |
 | `scripts/check_floorplan.tcl` | Utilization, pin sides and layers, macro orientation, channels, scan chains and routing layers of a placed database |
 
-Results of the own checks on the final runs (`tile-main4`, `top-final_eco`
-after the clock stage and two timing rounds), from `scripts/own_checks.sh`:
+Results of the own checks on the final runs (`tile-main4`,
+`top-final_eco_trial2`), from `TOP_VARIANT=final_eco_trial2
+scripts/own_checks.sh` (9 of 10 pass):
 
 | Check | Result |
 |---|---|
 | Scan shift, tile | SCAN PASS: 2 chains of 610 flops, no mismatch or unknown |
 | Scan shift, top | SCAN PASS: 17 chains, 16 through the tiles (961 or 962 flops each) and the `aclk` chain (95 flops), no mismatch or unknown, on the netlist after the ECO's hold buffers |
-| Flat timing | FLAT FAIL at SS: setup -22.7 ps (TNS -46.0 ps), hold +9.1 ps; FLAT PASS at FF (hold +5.8 ps); registers over all levels spread 241.3 ps at SS, the tiles' register means from 500.0 to 534.3 ps; no net without parasitics |
+| Flat timing | FLAT FAIL at SS: setup -8.5 ps (TNS -21.1 ps), hold +11.4 ps; FLAT PASS at FF (hold +7.3 ps); registers over all levels spread 245.4 ps at SS, the tiles' register means from 501.9 to 535.2 ps; no net without parasitics |
 | Utilization | tile 55.7% of its core from the frozen netlist (limit 58%), top 51.5% (limit 52%) |
-| Vt mix | tile 16.2% SLVT, 69.2% RVT; top 5.8% SLVT, 62.4% RVT (routed, after the ECO stage) |
+| Vt mix | tile 16.2% SLVT, 69.2% RVT; top 5.9% SLVT, 62.4% RVT (routed, after the ECO stage) |
 | Four-state reset | XCHECK PASS, and it catches the planted fault |
-| Total current (S1) | CURRENT PASS: the top's 133.2 mW equals its own cells, the SRAMs (their Liberty power and the 2 mW allowance each) and eight tiles, +0.00% against the sum (IR solutions -0.16%) |
+| Total current (S1) | CURRENT PASS: the top's 133.2 mW equals its own cells, the SRAMs (their Liberty power and the 2 mW allowance each) and eight tiles, +0.00% against the sum (IR solutions -0.17%) |
 | IR sum | IR PASS: tile 0.36% and top 1.49%, 1.85% against 3% |
 
 Flat timing covers the func mode at SS and FF. The shift mode is left to
@@ -137,35 +143,39 @@ writes parasitics for SS and FF only.
 Open items
 ----------
 
-The top's misses, each in `signoff/pending` with its figure from the whole
-sign-off run of `top-final_eco` (see "Targets and results"):
+The top's sign-off figures are those of the whole sign-off run of
+`top-final_eco_trial2` (see "Targets and results"). What stays open:
 
-- Setup, -10.2 ps on 2 endpoints. The path runs from `g_tile[7]`'s
-  `result_valid` to the enable of the result FIFO's entry gate. Every cell on
-  it is SLVT already, and its last wire takes 74 ps. It needs a buffer along
-  that wire, or the gate placed nearer its logic.
-- Data slew at 5 pins at SS, and 3 at TT and FF. They sit at the far end of
-  90 to 140 um nets. The flow's slew repair buffered those nets by an
-  estimate without wires. A stage that put a buffer half way along such
-  wires crashed OpenROAD twice and was withdrawn (`runs/top_eco.rst`).
-- Flat timing, setup -22.7 ps at SS on the same path as the top's setup
-  miss. Flat hold is now met at SS and FF.
 - `equiv` and `rtl` compare the tiles' 16 `scan_in` pins, which the scan
   chains rewire, with the RTL. `[[inserted]]` takes only the top's own
   ports, so these stand as `tool:` rows. They were tried again with signoff
-  1.6d on `top-final_eco`, and the same 16 pins differ. The scan shift
-  simulation of all 17 chains stands in their place. The constant low bit
-  of `s_axi_bresp` and `s_axi_rresp` is listed under `[[allow]]`, since the
-  slave answers only OKAY and SLVERR.
+  1.6d in the whole run of `top-final_eco_trial2`, and the same 16 pins
+  differ. The scan shift simulation of all 17 chains stands in their place.
+  The constant low bit of `s_axi_bresp` and `s_axi_rresp` is listed under
+  `[[allow]]`, since the slave answers only OKAY and SLVERR.
+- Flat timing misses setup at SS by -8.5 ps (`flat_timing` in
+  `signoff/pending`), on the entry-gate paths that the top's sign-off has
+  at +4.0 ps and more: flat timing reads tile 7's `result_valid` about
+  12 ps later than its Liberty view gives it (see the last weakness).
 - The locked cell limits are twice the requirements' estimates
   (`locked_planned_size` in `signoff/pending`).
-- `top-final_eco` was not made by one `make top-eco` run. The clock stage's
-  script was edited while that stage ran, so the stage failed on the
-  script's last line after it had written its database. The rest was run
-  by hand with the same commands. The first timing round also ran before
-  the re-routing of violation nets was added (`runs/top_eco.rst`). A
-  `make top-eco` with the committed script, and `make signoff` from a clean
-  clone with the ECO stage in it, have not been run.
+- Reproducibility. The signed-off top was not made by one `make top-eco`:
+  - `top-final_eco` came from a clock stage and two timing rounds, the
+    rest of them run by hand after the script was edited during the clock
+    stage.
+  - `top-final_eco_trial2` is two more timing rounds of the committed
+    script (5d29167; the first without its local-buffer removal) on a copy
+    of `top-final_eco`, run by hand with the Makefile's ECO variables. The
+    first round's `6_eco_access.txt` was seeded by hand with the net that
+    had stopped the router in every earlier round.
+  - The one `make top-eco` from `final` with a committed script (196506d,
+    the first long-wire version, `top-final_eco_split`) reproduced the
+    clock stage's figures exactly, and was stopped in round 2 after its
+    BUFx4f setup splits had taken setup to -21.6 ps.
+  - So `make top-eco`, and `make signoff` from a clean clone, with the
+    committed script have not been run. Since the script changed, `make
+    signoff` now runs the ECO stage again from `final` (about three hours
+    at 8 threads) before the sign-off runs.
 
 Known weaknesses:
 
@@ -173,10 +183,19 @@ Known weaknesses:
   until the next step extracts them. The first round on `top-final_eco`
   added 1,153 hold buffers that way. The incremental router then left 258
   violations on old wires beside them, which only the next round mended.
-  A detailed route of the top takes 29 to 34 minutes however small the
+  A detailed route of the top takes 20 to 34 minutes however small the
   change, and a DRT-1231 retry costs another.
-- The timing rounds' removal of spare hold buffers found none in either
+- The timing rounds' removal of spare hold buffers found none in any
   round, so it has acted only in its tile-tap form, in the clock stage.
+- The long-wire splits are judged by a rule and not by a timed estimate:
+  each round times its new nets without wires, which made the first split
+  version's setup look 24 ps better than before, where the routed result
+  was 11 ps worse. A split of the 137 um wire in the channel at x = 51 um
+  has not gained even with a BUFx12f, since that wire's delay is its own.
+  The 5 nets whose midpoint lies under a macro are not split.
+- The local-buffer removal has acted once (`rebuffer24659`, on
+  `top-final_eco_trial2`), and its rule (driver and loads within 20 um,
+  over 12 ps of delay) comes from that one path.
 - The top's post-tree repair adds about 2,000 hold buffers, mostly on scan
   paths, because the chains are stitched by placement and not by clock
   branch.
