@@ -93,7 +93,7 @@ and Python 3 with pytest.
 | `make signoff` | From a clean checkout: both levels to GDS, the top's ECO stage (`top-final_eco`), their views, a whole `signoff run` of each level and `scripts/own_checks.sh`. It ran end to end from a clean clone of a94431b, before the ECO stage joined it |
 | `make tile-finish`, `make top-finish` | The flow of one level to GDS (`TILE_VARIANT` and `TOP_VARIANT` name the run folder; stages `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route` stop earlier) |
 | `make views` | GDS, LEF, netlist, SPEF, SDC and Liberty of both levels into `build/views/`, each corner written in a session of its own |
-| `make tile-eco`, `make top-eco` | The ECO stage on a routed run, in a copy `VARIANT_eco` (`flow/scripts/eco.tcl`, `runs/top_eco.rst`). A clock stage moves late port-register leaves up the tree, sizes up clock gates over the slew bound, removes tile tap delays that leave a tile late, and gives registers far from their leaf a buffer. Three timing rounds follow: SLVT swaps on failing paths, a buffer half way along long wires on setup paths and far loads over the slew bound, slew and hold repair, and the nets of the last router's violations routed again. Each step is routed incrementally and extracted before the next |
+| `make tile-eco`, `make top-eco` | The ECO stage on a routed run, in a copy `VARIANT_eco` (`flow/scripts/eco.tcl`, `runs/top_eco.rst`). A clock stage moves late port-register leaves up the tree, sizes up clock gates over the slew bound, removes tile tap delays that leave a tile late, and gives registers far from their leaf a buffer. Three timing rounds follow: SLVT swaps on failing paths, a buffer half way along long wires on setup paths (BUFx12f) and far loads over the slew bound (BUFx4f), slew and hold repair, local buffers taken off setup misses, and the nets of the last router's violations, and of any pin that stopped it, routed again. Each step is routed incrementally and extracted before the next |
 | `make tile-report-placed`, `make top-report-placed`, `make tile-report-congestion`, `make top-report-congestion` | Slack, worst paths and electrical misses of a stage (`REPORT_STAGE`, default `3_place`), and its congestion from a global route in a scratch session, for judging a change before routing; nothing is written back |
 | `make top-leaves` | Each clock leaf of a top stage with its gate and arrival (`flow/scripts/clock_leaves.tcl`, `scripts/leaves_summary.py`) |
 | `make pictures` | The floorplan pictures in `runs/images` |
