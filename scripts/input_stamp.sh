@@ -14,7 +14,18 @@ for file in "$@"; do
     exit 1
   fi
 done
-digest=$({ sha256sum "$@"; printf '%s\n' "${STAMP_EXTRA:-}"; } | sha256sum | cut -d' ' -f1)
+# A file is named relative to the current folder, so that a checkout in
+# another folder, whose make passes some inputs by absolute path, reads the
+# same digest.
+here=$(pwd -P)
+digest=$({
+  for file in "$@"; do
+    name=${file#"$here"/}
+    name=${name#"$PWD"/}
+    printf '%s  %s\n' "$(sha256sum < "$file" | cut -d' ' -f1)" "$name"
+  done
+  printf '%s\n' "${STAMP_EXTRA:-}"
+} | sha256sum | cut -d' ' -f1)
 if [ -f "$out" ] && [ "$(cat "$out")" = "$digest" ]; then
   exit 0
 fi

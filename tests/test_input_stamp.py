@@ -56,3 +56,32 @@ def test_a_missing_input_fails(tmp_path):
     assert result.returncode != 0
     assert "no input file" in result.stderr
     assert not out.exists()
+
+
+def test_a_checkout_in_another_folder_reads_the_same_digest(tmp_path):
+    # make names some inputs by absolute path ($(CURDIR)/build/...), so two
+    # checkouts of the same content in different folders must agree.
+    digests = []
+    for name in ("first", "second"):
+        checkout = tmp_path / name
+        (checkout / "build").mkdir(parents=True)
+        source = checkout / "build" / "a.lib"
+        source.write_text("library (a) {}\n")
+        out = checkout / "stamp"
+        env = dict(os.environ, STAMP_EXTRA="final")
+        result = subprocess.run([str(SCRIPT), str(out), str(source)], env=env, cwd=checkout,
+                                capture_output=True, text=True)
+        assert result.returncode == 0, result.stderr
+        digests.append(out.read_text())
+    assert digests[0] == digests[1]
+
+
+def test_relative_and_absolute_names_agree(tmp_path):
+    (tmp_path / "a.tcl").write_text("set a 1\n")
+    outs = []
+    for index, name in enumerate(("a.tcl", str(tmp_path / "a.tcl"))):
+        out = tmp_path / f"stamp{index}"
+        subprocess.run([str(SCRIPT), str(out), name], cwd=tmp_path, check=True,
+                       capture_output=True, text=True)
+        outs.append(out.read_text())
+    assert outs[0] == outs[1]

@@ -102,8 +102,10 @@ and Python 3 with pytest.
 again when the content of its inputs changes, not their dates: each stage
 keeps a digest of its input files and make variables in `build/stamps`
 (`scripts/input_stamp.sh`), and a changed digest empties the level's run
-folder (or the ECO copy, or the views) and makes it again. `make -n` cannot
-run the digests and so lists every stamped stage as due.
+folder (or the ECO copy, or the views) and makes it again. Files are named
+in the digest relative to the checkout, so that a checkout in another folder
+reads the same digests. `make -n` cannot run the digests and so lists every
+stamped stage as due.
 
 The project's own checks cover what `signoff` does not measure. Each is seen
 to fail on a bad input in `tests/`:
