@@ -58,3 +58,9 @@ top-final_eco_split,mlp_top,196506d,eco round 1,-21.6,-35.5,+8.8,0,275,,"66 SLVT
 top-final_eco_trial,mlp_top,5d29167 less the local-buffer removal,eco round 3,-11.7,-11.7,+7.6,0,0,,"one timing round of the revised eco.tcl (setup splits by BUFx12f over 40 ps, slew splits by BUFx4f) on a copy of top-final_eco, by hand with the Makefile's ECO variables: 2 setup and 28 slew splits, 17 hold buffers, 95 nets rerouted, no DRT-1231 (net25864 routed again from the start); sign-off --only slack,clocks,electrical: electrical passes at every corner (was 5 slew pins at SS), clocks pass (port skew 37.1 ps), hold +11.3/+15.5/+7.6 ps, setup -11.7 ps on 1 endpoint (g_entry[1]; g_entry[0] +6.6)"
 top-final_eco_trial2,mlp_top,5d29167,eco round 4,+4.0,0,+9.9,0,0,,"one timing round of eco.tcl at 5d29167 on a copy of top-final_eco_trial, by hand with the Makefile's ECO variables: rebuffer24659 (BUFx3, 19.6 ps, 121 ps of hold room) taken off g_entry[1]'s path, 6 hold buffers, 14 nets rerouted, 0 router violations; flow report: setup +4.0 ps, hold +9.9 ps, no slew, cap or fanout miss"
 top-final_eco_trial2,mlp_top,5d29167,sign-off,+4.0,0,+9.9 (FF),0,0,4522,"whole run with --record: SIGNOFF OPEN, 28 checks pass (slack, electrical, clocks with port skew 37.1 ps and clock slew 44.9 ps, DRC 1572 s, LVS, routing 559,898 um, power 133.2 mW, IR 1.49%, bench, mutants, gate simulation, faults); open equiv and rtl on tool rows only; own checks 9 of 10 (flat timing -8.5 ps setup at SS, FF passes; scan shift passes on 17 chains; top 5.9% SLVT)"
+top-final (rebuilt),mlp_top,ecfd07d,route,,,,0,0,,"clean clone with an empty build: make tile-views, make top-grt, make top-finish at 8 threads; the tile's views and the top's routed database, GDS, netlist and SPEF are the same as tile-main4's and top-final's apart from dates (5_1_grt.odb's digest differs, its DEF does not)"
+top-final_eco,mlp_top,ecfd07d,eco clock stage,-79.9,-298,-38.5,0,0,,"make signoff in a clean clone whose build held tile-main4, its views and top-final with matching digests, so only the ECO stage onward ran; the clock stage gave the same figures as before"
+top-final_eco,mlp_top,ecfd07d,eco round 1,-13.8,-14.8,+9.8,0,275,,"66 SLVT swaps; 58 long wires split (2 setup by BUFx12f, 56 slew by BUFx4f); 1156 hold buffers; 1230 cells added, 2207 nets rerouted; DRT-1231 on packet[247]/D, retried; 275 router violations left"
+top-final_eco,mlp_top,ecfd07d,eco round 2,-3.0,-3.0,+8.7,0,0,,"215 nets of the violations and net25864 routed again; 2 slew splits; rebuffer24659 taken off the setup miss; 4 hold buffers"
+top-final_eco,mlp_top,ecfd07d,eco round 3,-5.2,-5.2,+10.1,0,0,,"nothing to swap or split; 16 hold buffers and 33 nets rerouted took setup from -3.0 to -5.2 ps (g_tile[7] result_valid to g_entry[0]'s entry gate)"
+top-final_eco,mlp_top,ecfd07d,sign-off,-5.2,,+10.1 (FF),0,0,4522,"whole run in make signoff with --record: SIGNOFF FAIL, 26 checks pass, slack fails on 1 setup endpoint at SS (-5.19 ps), equiv and rtl open on tool rows; hold +11.3/+15.5/+10.1 ps, port skew 37.2 ps, clock slew 45.0 ps, DRC 1666 s, LVS, 559,896 um, 133.2 mW, IR 1.49%; the tile's run SIGNOFF PASS"

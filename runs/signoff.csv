@@ -16,17 +16,17 @@ mlp_top,bench_cycles,1045
 mlp_top,bench_macs_per_cycle,96
 mlp_top,bench_workload_end_ns,2081
 mlp_top,bench_workload_start_ns,1147
-mlp_top,cell_area_um2,4521.68
+mlp_top,cell_area_um2,4521.99
 mlp_top,core_area_um2,83357.8
 mlp_top,die_area_um2,86137.6
 mlp_top,excepted_endpoints,3712
 mlp_top,exceptions,8
-mlp_top,hold_slack_ns,0.009903
+mlp_top,hold_slack_ns,0.010096
 mlp_top,max_delays_ns,12.667
 mlp_top,multicycles,5
 mlp_top,period_ns,0.889
-mlp_top,power_mw,133.228
-mlp_top,setup_slack_ns,0.004003
+mlp_top,power_mw,133.23
+mlp_top,setup_slack_ns,-0.005192
 mlp_top,synth_cells,18700
 mlp_top,timed_endpoints,30174
-mlp_top,wire_length_um,559898
+mlp_top,wire_length_um,559896

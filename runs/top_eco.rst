@@ -441,3 +441,84 @@ SS, +15.4 at TT, +9.9 at FF; port skew 37.1 ps; clock slew 44.9 ps at TT;
 559,898 um of wire, 0 router violations, 0 DRC violations; 133.2 mW; IR
 drop 1.49%. ``equiv`` and ``rtl`` fail only on the tiles' 16 rewired
 ``scan_in`` pins, under their ``tool:`` rows.
+
+make top-eco from final with the committed script (top-final_eco at ecfd07d)
+---------------------------------------------------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a clean clone of
+ecfd07d. Its build folder held copies of the tile run ``main4``, its views
+and the top run ``final``, with their stage digests: the digests matched
+the checkout, so ``make`` left those stages alone and made the ECO copy
+again from ``final`` (the ``top-eco`` digest had changed with the script).
+The earlier, hand-continued ``top-final_eco`` is not used any more.
+
+That those carried-over stages are what ``make`` builds from nothing was
+shown by a second clean clone of ecfd07d with an empty build folder,
+``make tile-views``, ``make top-grt`` and ``make top-finish`` at 8 threads:
+
+- The tile's views came out byte for byte the same, apart from the date
+  lines of the SPEF and of the GDS's library and cell records.
+- The top's databases carry the same digest (the flow's ``sha1sum .odb``
+  column) at every stage but ``5_1_grt``, whose DEF is nevertheless the
+  same line for line, and ``5_2_route``, ``5_3_fillcell`` and ``6_1_fill``
+  are the same again. The top's GDS, netlist and SPEF are the same apart
+  from dates.
+
+The ECO stage took 2 h 52 min at 8 threads (02:38 to 05:30): the clock
+stage 32 minutes, round 1 58 minutes, rounds 2 and 3 about 31 minutes
+each, and each round's final report 5 more. Figures from the flow's
+report after each step:
+
++------------------+-----------+----------+-------------------------------------------+
+| Step             | Setup, SS | Hold     | What it did                               |
++==================+===========+==========+===========================================+
+| Clock stage      | -79.9 ps  | -38.5 ps | the same figures as every earlier clock   |
+|                  |           |          | stage from ``final``                      |
++------------------+-----------+----------+-------------------------------------------+
+| Round 1          | -13.8 ps  | +9.8 ps  | 66 SLVT swaps; 58 long wires split (2 on  |
+|                  |           |          | the setup path by BUFx12f, 56 far loads   |
+|                  |           |          | by BUFx4f); 1,156 hold buffers; 1,230     |
+|                  |           |          | cells added, 2,207 nets rerouted;         |
+|                  |           |          | DRT-1231 on ``packet[247]/D``, retried;   |
+|                  |           |          | 275 router violations left                |
++------------------+-----------+----------+-------------------------------------------+
+| Round 2          | -3.0 ps   | +8.7 ps  | the 215 nets of those violations and      |
+|                  |           |          | ``net25864`` routed again; 2 slew splits; |
+|                  |           |          | ``rebuffer24659`` taken off the setup     |
+|                  |           |          | miss; 4 hold buffers; 0 violations        |
++------------------+-----------+----------+-------------------------------------------+
+| Round 3          | -5.2 ps   | +10.1 ps | nothing to swap or split; 16 hold         |
+|                  |           |          | buffers, 33 nets rerouted; 0 violations   |
++------------------+-----------+----------+-------------------------------------------+
+
+Round 3 found no cell to swap and no wire over 40 ps on the failing path,
+and its hold buffers and rerouted nets took setup from -3.0 to -5.2 ps.
+The miss is ``g_tile[7]``'s ``result_valid`` to ``g_entry[0]``'s entry
+gate (``-5.19 ps`` in ``6_finish.rpt``): every cell on it is SLVT, and its
+five wires take 12.7, 25.5, 32.9, 27.3 and 26.2 ps, with input slews up to
+101.5 ps at ``_24851_/B``. The gate's clock already comes through four
+BUFx2 of the clock stage. The hand-made ``top-final_eco_trial2`` passed
+this path at +4.0 ps from another history; the committed script does not
+reach it.
+
+Whole sign-off run of the result, from the same ``make signoff``::
+
+   PASS  electrical   13 of 13 items passed, 116 s
+   FAIL  slack        35 of 36 items passed, 118 s
+   OPEN  equiv        5 of 6 items passed, 152 s
+   PASS  clocks       16 of 16 items passed, 406 s
+   PASS  lvs          7 of 7 items passed, 579 s
+   PASS  routing      6 of 6 items passed, 671 s
+   PASS  ir           2 of 2 items passed, 674 s
+   OPEN  rtl          5 of 6 items passed, 933 s
+   PASS  drc          3 of 3 items passed, 1666 s
+   SIGNOFF FAIL mlp_top (not signed off): 26 passed; failed: slack; open: equiv, rtl; not applicable: lock, frozen, antenna, rebuilt, record
+
+Its ``slack`` item: ``setup/func/SS -0.005192 ns (at least 0),
+g_tile[7].u_tile/result_valid to u_result_unit.g_entry[0].u_entry_gate.gate/ENA;
+1 of 14900 endpoints miss``. The tile's run in the same ``make signoff``
+ended SIGNOFF PASS (25 checks). Other figures of the top: hold +11.3 ps at
+SS, +15.5 at TT, +10.1 at FF; setup +154.3 ps at TT and +218.9 at FF; port
+skew 37.2 ps; clock slew 45.0 ps; 559,896 um of wire, 0 router and 0 DRC
+violations; 133.2 mW; IR drop 1.49%. The miss went into
+``signoff/pending`` as ``mlp_top:slack:setup/*``.
