@@ -522,3 +522,28 @@ SS, +15.5 at TT, +10.1 at FF; setup +154.3 ps at TT and +218.9 at FF; port
 skew 37.2 ps; clock slew 45.0 ps; 559,896 um of wire, 0 router and 0 DRC
 violations; 133.2 mW; IR drop 1.49%. The miss went into
 ``signoff/pending`` as ``mlp_top:slack:setup/*``.
+
+Room for useful skew at the entry gates (probe of top-final_eco)
+-----------------------------------------------------------------
+
+``flow/scripts/gate_room.tcl`` (``make top-step TOP_VARIANT=final_eco
+STEP="run RUN_SCRIPT=..."``, 4 threads, SS and FF parasitics of the run,
+nothing written) reads what a later clock at an entry gate would cost.
+That clock comes through the gate's CLK and also moves its GCLK, so the
+entry's 512 packet registers would capture and launch later too::
+
+   GATE 0 registers 512
+     slow setup ENA -5.2 | from regs 222.1 (u_result_unit.result_data[72]$_DFF_P_/D) | to regs 466.3 (...g_entry[0].packet[203]$_DFF_P_/D)
+     slow hold ENA 372.5 | from regs 31.3 (u_operand_pipe.g_tile[7].weight[39]$_DFF_P_/SI) | to regs 33.3 (...g_entry[0].packet[320]$_DFF_P_/SI)
+     fast hold ENA 242.1 | from regs 10.1 (...g_entry[1].packet[494]$_DFF_P_/SI) | to regs 11.2 (...g_entry[0].packet[202]$_DFF_P_/SI)
+   GATE 1 registers 512
+     slow setup ENA 2.4 | from regs 233.9 (u_result_unit.result_data[75]$_DFF_P_/D) | to regs 422.6 (...g_entry[1].packet[85]$_DFF_P_/SI)
+     fast hold ENA 243.4 | from regs 10.3 (...g_entry[1].packet[443]$_DFF_P_/SI) | to regs 10.1 (...g_entry[1].packet[494]$_DFF_P_/SI)
+
+Delaying ``g_entry[0]``'s gate clock by some 10 to 15 ps would clear the
+-5.2 ps at its ENA. The paths that it launches keep over 200 ps of setup
+at SS. What binds is hold into its registers at FF (+11.2 ps), on scan-in
+pins, where hold buffers are cheap. The clock stage's four BUFx2 ahead of
+this gate (``gate_delay_*`` of ``flow/scripts/post_cts.tcl``) only balance
+the gate's registers against the free ones. No useful-skew step exists yet,
+so none was tried. The ENA figure equals the sign-off run's -5.19 ps.

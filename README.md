@@ -15,20 +15,21 @@ The picture shows the placed top (run `top-final`): the SRAMs in two
 sub-columns of the west spine, the eight tiles in one column east of it, and
 the top's own cells in green. `make pictures` draws it from the run database,
 and `make top-image` and `make tile-image` draw the routed levels
-(`runs/images/mlp_top_routed.png` of `top-final_eco_trial2`,
+(`runs/images/mlp_top_routed.png` of `top-final_eco`,
 `runs/images/mlp_tile_routed.png` of `tile-main4`).
 
 The tile is **signed off**: its whole sign-off run (`tile-main4`) ends
 SIGNOFF PASS, and did again when `make signoff` rebuilt it from a clean clone.
 The block as a whole is **not signed off**. The top (`top-final`, judged
-after the ECO stage as `top-final_eco_trial2`) is routed to GDS with no
-router violation. Its whole sign-off run ends SIGNOFF OPEN: 28 checks pass,
-timing, slew, clocks, DRC and LVS among them, and only `equiv` and `rtl`
-stay open, on `tool:` rows of `signoff/pending` (see "Open items").
-`top-final_eco_trial2` was made by hand: two timing rounds of the committed
-ECO script on the earlier `top-final_eco`, itself continued by hand. One
-`make top-eco` with the committed script has not been run
-(`runs/top_eco.rst`).
+after the ECO stage as `top-final_eco`) is routed to GDS with no router
+violation, and `make signoff` made it from a clean clone of ecfd07d with
+the committed ECO script (`runs/top_eco.rst`). Its whole sign-off run
+misses setup at SS by 5.2 ps on one endpoint, tile 7's `result_valid` to a
+result FIFO entry gate, listed in `signoff/pending`; slew, clocks, hold,
+DRC and LVS pass, and `equiv` and `rtl` stay open on `tool:` rows (see
+"Open items"). A copy given two more timing rounds by hand,
+`top-final_eco_trial2`, passed that path at +4.0 ps and ended SIGNOFF OPEN
+on the `tool:` rows alone, but `make` does not reproduce it.
 
 RTL freeze
 ----------
@@ -63,20 +64,20 @@ Targets and results
 | Hold at every corner, tile | 0 ps | +11.4 ps | whole sign-off run of `tile-main4` | 11f2c83 |
 | Power, tile | within the static IR limit | 8.07 mW on the tile bench | whole sign-off run of `tile-main4` | 11f2c83 |
 | Clock skew at SS, top | no limit beyond the port checks | 118.3 ps over the top's `clk` registers (496.0 to 614.3 ps) after the tree; flat timing of the routed `top-final` reads 211.6 ps over all registers, tiles included | `top-final`, after the tree and `scripts/flat_timing.sh` | a94431b |
-| Clock slew at TT, top | at most 60 ps at register clock pins | 44.9 ps (run `top-final`: 191.5 ps at 32 pins, before the ECO stage's buffers for far register groups) | whole sign-off run of `top-final_eco_trial2` | 5d29167 |
-| Port-register skew, top | within 44.45 ps of the mean | 37.1 ps at SS, none of 281 over; 81.0 ps before the ECO's clock stage | whole sign-off run of `top-final_eco_trial2` | 5d29167 |
-| Data slew, top | at most 320 ps | none over at any corner; 5 pins at SS (worst 357.1 ps) and 3 at TT and FF in `top-final_eco`, at the far end of 90 to 140 um nets, before the long-wire splits | whole sign-off run of `top-final_eco_trial2` | 5d29167 |
+| Clock slew at TT, top | at most 60 ps at register clock pins | 45.0 ps (run `top-final`: 191.5 ps at 32 pins, before the ECO stage's buffers for far register groups) | whole sign-off run of `top-final_eco` in `make signoff` | ecfd07d |
+| Port-register skew, top | within 44.45 ps of the mean | 37.2 ps at SS; 81.0 ps before the ECO's clock stage | whole sign-off run of `top-final_eco` in `make signoff` | ecfd07d |
+| Data slew, top | at most 320 ps | none over at any corner; 43 pins over in the flow's report before the long-wire splits of the first timing round | whole sign-off run of `top-final_eco` in `make signoff` | ecfd07d |
 | Outline | tile at 58%, top at 52%, top about 1:2.5 | tile 124.4 x 36.2 um, top 186.9 x 460.9 um (1:2.47) | `tile-main4`, `top-final` | 1f7362d |
-| Vt mix per level | SLVT at most 32%, RVT at least 30% | tile 16.2% SLVT and 69.2% RVT; top 5.9% SLVT and 62.4% RVT after the ECO stage, both routed | `scripts/vt_mix.tcl` on `tile-main4` and `top-final_eco_trial2` | 5d29167 |
-| Scan shift | every chain shifts | tile: 2 chains of 610 flops pass; top: 17 chains pass, 16 through the tiles | `scripts/scan_shift_check.py` on `tile-main4` and `top-final_eco_trial2` | 5d29167 |
+| Vt mix per level | SLVT at most 32%, RVT at least 30% | tile 16.2% SLVT and 69.2% RVT; top 5.9% SLVT and 62.4% RVT after the ECO stage, both routed | `scripts/vt_mix.tcl` on `tile-main4` and `top-final_eco`, in `make signoff` | ecfd07d |
+| Scan shift | every chain shifts | tile: 2 chains of 610 flops pass; top: 17 chains pass, 16 through the tiles | `scripts/scan_shift_check.py` on `tile-main4` and `top-final_eco`, in `make signoff` | ecfd07d |
 | Sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks (27 in the clean rebuild, which also ran `record`) | whole `signoff run` of `tile-main4`, `runs/signoff.csv` | 11f2c83, rebuilt at a94431b |
 | `make signoff` from a clean clone | runs end to end | ran in 2 h 40 min at 8 threads: tile PASS, top SIGNOFF FAIL (stale pending rows and figures that moved from the recorded run, besides the open misses), own checks 8 of 10 pass (flat timing fails) | clean clone of a94431b | a94431b |
-| Setup at SS, top | 0 ps | +4.0 ps; -10.2 ps on 2 endpoints in `top-final_eco` (`g_tile[7]`'s `result_valid` to the result FIFO's entry gates), -36.1 ps before the ECO stage | whole sign-off run of `top-final_eco_trial2` | 5d29167 |
-| Hold at every corner, top | 0 ps | +11.4 ps at SS, +15.4 ps at TT, +9.9 ps at FF; -14.6 ps at FF on 195 endpoints before the ECO stage | whole sign-off run of `top-final_eco_trial2` | 5d29167 |
-| Static IR drop, top | at most 2% (3% with the tile) | 1.49% (10.4 mV), fed over its M9 straps | whole sign-off run of `top-final_eco_trial2` | 5d29167 |
-| Power, top | 2 mW per SRAM assumed | 133.2 mW with eight tiles and fifteen SRAMs | whole sign-off run of `top-final_eco_trial2` | 5d29167 |
-| Routing, top | 0 violations, signals to M7, M8 and M9 for power | 0 router violations, DRC clean, 559,898 um of wire, none on M8 or M9 | `top-final_eco_trial2`, sign-off's `routing` and `drc` | 5d29167 |
-| Flat timing across the hierarchy | met | setup -8.5 ps at SS (tile 7's `result_valid` to the result FIFO's entry gates, +4.0 ps and more in the top's own sign-off), hold met (+11.4 ps at SS, +7.3 ps at FF) (func mode) | `scripts/flat_timing.sh` on the sign-off runs' netlists and parasitics of `top-final_eco_trial2` | 5d29167 |
+| Setup at SS, top | 0 ps | -5.2 ps on 1 endpoint (`g_tile[7]`'s `result_valid` to `g_entry[0]`'s entry gate), pending; +154.3 ps at TT, +218.9 ps at FF; -36.1 ps before the ECO stage; +4.0 ps in the hand-made `top-final_eco_trial2` | whole sign-off run of `top-final_eco` in `make signoff` | ecfd07d |
+| Hold at every corner, top | 0 ps | +11.3 ps at SS, +15.5 ps at TT, +10.1 ps at FF; -14.6 ps at FF on 195 endpoints before the ECO stage | whole sign-off run of `top-final_eco` in `make signoff` | ecfd07d |
+| Static IR drop, top | at most 2% (3% with the tile) | 1.49% (10.4 mV), fed over its M9 straps | whole sign-off run of `top-final_eco` in `make signoff` | ecfd07d |
+| Power, top | 2 mW per SRAM assumed | 133.2 mW with eight tiles and fifteen SRAMs | whole sign-off run of `top-final_eco` in `make signoff` | ecfd07d |
+| Routing, top | 0 violations, signals to M7, M8 and M9 for power | 0 router violations, DRC clean, 559,896 um of wire, none on M8 or M9 | `top-final_eco`, sign-off's `routing` and `drc` in `make signoff` | ecfd07d |
+| Flat timing across the hierarchy | met | setup -17.7 ps at SS (TNS -49.6 ps; tile 7's `result_valid` to the result FIFO's entry gates, and -9.3 ps from `u_control_regs.precision[1]` into tile 6), hold met (+11.3 ps at SS, +7.5 ps at FF) (func mode) | `scripts/flat_timing.sh` on the sign-off runs' netlists and parasitics of `top-final_eco`, in `make signoff` | ecfd07d |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, including slack, electrical, clocks, DRC, LVS, routing, structure, power, IR, bench, mutants, gate simulation, levels and faults; open: equiv and rtl, on `tool:` rows only (`top-final_eco`: 26 pass, slack and electrical open as well) | whole `signoff run` of `top-final_eco_trial2` with `--record`, `runs/signoff.csv` | 5d29167 |
 
 Using it
@@ -122,14 +123,14 @@ to fail on a bad input in `tests/`:
 | `scripts/check_floorplan.tcl` | Utilization, pin sides and layers, macro orientation, channels, scan chains and routing layers of a placed database |
 
 Results of the own checks on the final runs (`tile-main4`,
-`top-final_eco_trial2`), from `TOP_VARIANT=final_eco_trial2
-scripts/own_checks.sh` (9 of 10 pass):
+`top-final_eco`), from `make signoff` in a clean clone of ecfd07d (9 of 10
+pass):
 
 | Check | Result |
 |---|---|
 | Scan shift, tile | SCAN PASS: 2 chains of 610 flops, no mismatch or unknown |
 | Scan shift, top | SCAN PASS: 17 chains, 16 through the tiles (961 or 962 flops each) and the `aclk` chain (95 flops), no mismatch or unknown, on the netlist after the ECO's hold buffers |
-| Flat timing | FLAT FAIL at SS: setup -8.5 ps (TNS -21.1 ps), hold +11.4 ps; FLAT PASS at FF (hold +7.3 ps); registers over all levels spread 245.4 ps at SS, the tiles' register means from 501.9 to 535.2 ps; no net without parasitics |
+| Flat timing | FLAT FAIL at SS: setup -17.7 ps (TNS -49.6 ps), hold +11.3 ps; FLAT PASS at FF (hold +7.5 ps); registers over all levels spread 241.9 ps at SS, the tiles' register means from 503.0 to 535.5 ps; no net without parasitics |
 | Utilization | tile 55.7% of its core from the frozen netlist (limit 58%), top 51.5% (limit 52%) |
 | Vt mix | tile 16.2% SLVT, 69.2% RVT; top 5.9% SLVT, 62.4% RVT (routed, after the ECO stage) |
 | Four-state reset | XCHECK PASS, and it catches the planted fault |
@@ -146,45 +147,48 @@ Open items
 ----------
 
 The top's sign-off figures are those of the whole sign-off run of
-`top-final_eco_trial2` (see "Targets and results"). What stays open:
+`top-final_eco` in `make signoff` from a clean clone of ecfd07d (see
+"Targets and results"). What stays open:
 
+- Setup at SS misses by 5.2 ps on one endpoint, tile 7's `result_valid` to
+  `g_entry[0]`'s entry gate (`mlp_top:slack:setup/*` in `signoff/pending`).
+  Every cell on the path is SLVT and its five wires take 12.7 to 32.9 ps.
+  The ECO's third timing round found nothing to swap or split there, and
+  its hold buffers and rerouted nets took the path from -3.0 to -5.2 ps.
+  The hand-made `top-final_eco_trial2` passed it at +4.0 ps from another
+  history, which `make` does not reproduce (`runs/top_eco.rst`).
 - `equiv` and `rtl` compare the tiles' 16 `scan_in` pins, which the scan
   chains rewire, with the RTL. `[[inserted]]` takes only the top's own
   ports, so these stand as `tool:` rows. They were tried again with signoff
-  1.6d in the whole run of `top-final_eco_trial2`, and the same 16 pins
-  differ. The scan shift simulation of all 17 chains stands in their place.
-  The constant low bit of `s_axi_bresp` and `s_axi_rresp` is listed under
-  `[[allow]]`, since the slave answers only OKAY and SLVERR.
-- Flat timing misses setup at SS by -8.5 ps (`flat_timing` in
+  1.6d in the whole runs of `top-final_eco_trial2` and of `top-final_eco`,
+  and the same 16 pins differ. The scan shift simulation of all 17 chains
+  stands in their place. The constant low bit of `s_axi_bresp` and
+  `s_axi_rresp` is listed under `[[allow]]`, since the slave answers only
+  OKAY and SLVERR.
+- Flat timing misses setup at SS by -17.7 ps (`flat_timing` in
   `signoff/pending`), on the entry-gate paths that the top's sign-off has
-  at +4.0 ps and more: flat timing reads tile 7's `result_valid` about
-  12 ps later than its Liberty view gives it (see the last weakness).
+  at -5.2 ps and more: flat timing reads tile 7's `result_valid` about
+  12 ps later than its Liberty view gives it (see the last weakness). It
+  also misses by -9.3 ps from `u_control_regs.precision[1]` into tile 6.
 - The locked cell limits are twice the requirements' estimates
   (`locked_planned_size` in `signoff/pending`).
-- Reproducibility. The signed-off top was not made by one `make top-eco`:
-  - `top-final_eco` came from a clock stage and two timing rounds, the
-    rest of them run by hand after the script was edited during the clock
-    stage.
-  - `top-final_eco_trial2` is two more timing rounds of the committed
-    script (5d29167; the first without its local-buffer removal) on a copy
-    of `top-final_eco`, run by hand with the Makefile's ECO variables. The
-    first round's `6_eco_access.txt` was seeded by hand with the net that
-    had stopped the router in every earlier round.
-  - The one `make top-eco` from `final` with a committed script (196506d,
-    the first long-wire version, `top-final_eco_split`) reproduced the
-    clock stage's figures exactly, and was stopped in round 2 after its
-    BUFx4f setup splits had taken setup to -21.6 ps.
-  - So `make top-eco`, and `make signoff` from a clean clone, with the
-    committed script have not been run. Since the script changed, `make
-    signoff` now runs the ECO stage again from `final` (about three hours
-    at 8 threads) before the sign-off runs.
+- Rebuilds. `make signoff` ran in a clean clone of ecfd07d whose build
+  folder held copies of the tile run, its views and the top run `final`,
+  with digests that matched the checkout: it made the ECO stage, the top's
+  views, both sign-off runs and the own checks (about 3 h 55 min at 8
+  threads). A second clean clone with an empty build folder rebuilt the
+  tile and the top to GDS through the same make targets, identical to the
+  copies apart from dates. One `make signoff` from an empty build folder
+  in a single run (about 5 h 40 min at 8 threads) has not been run since
+  the ECO stage joined it.
 
 Known weaknesses:
 
 - Each timing round times the nets that it makes or changes without wires,
-  until the next step extracts them. The first round on `top-final_eco`
-  added 1,153 hold buffers that way. The incremental router then left 258
-  violations on old wires beside them, which only the next round mended.
+  until the next step extracts them. The first round of `top-final_eco`
+  (ecfd07d) added 1,156 hold buffers that way. The incremental router then
+  left 275 violations on old wires beside them, which only the next round
+  mended.
   A detailed route of the top takes 20 to 34 minutes however small the
   change, and a DRT-1231 retry costs another.
 - The timing rounds' removal of spare hold buffers found none in any
@@ -195,9 +199,10 @@ Known weaknesses:
   was 11 ps worse. A split of the 137 um wire in the channel at x = 51 um
   has not gained even with a BUFx12f, since that wire's delay is its own.
   The 5 nets whose midpoint lies under a macro are not split.
-- The local-buffer removal has acted once (`rebuffer24659`, on
-  `top-final_eco_trial2`), and its rule (driver and loads within 20 um,
-  over 12 ps of delay) comes from that one path.
+- The local-buffer removal has acted on one buffer only (`rebuffer24659`,
+  in `top-final_eco_trial2` and in round 2 of `top-final_eco`), and its
+  rule (driver and loads within 20 um, over 12 ps of delay) comes from
+  that one path.
 - The top's post-tree repair adds about 2,000 hold buffers, mostly on scan
   paths, because the chains are stitched by placement and not by clock
   branch.
