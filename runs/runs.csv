@@ -64,3 +64,4 @@ top-final_eco,mlp_top,ecfd07d,eco round 1,-13.8,-14.8,+9.8,0,275,,"66 SLVT swaps
 top-final_eco,mlp_top,ecfd07d,eco round 2,-3.0,-3.0,+8.7,0,0,,"215 nets of the violations and net25864 routed again; 2 slew splits; rebuffer24659 taken off the setup miss; 4 hold buffers"
 top-final_eco,mlp_top,ecfd07d,eco round 3,-5.2,-5.2,+10.1,0,0,,"nothing to swap or split; 16 hold buffers and 33 nets rerouted took setup from -3.0 to -5.2 ps (g_tile[7] result_valid to g_entry[0]'s entry gate)"
 top-final_eco,mlp_top,ecfd07d,sign-off,-5.2,,+10.1 (FF),0,0,4522,"whole run in make signoff with --record: SIGNOFF FAIL, 26 checks pass, slack fails on 1 setup endpoint at SS (-5.19 ps), equiv and rtl open on tool rows; hold +11.3/+15.5/+10.1 ps, port skew 37.2 ps, clock slew 45.0 ps, DRC 1666 s, LVS, 559,896 um, 133.2 mW, IR 1.49%; the tile's run SIGNOFF PASS"
+top-final_eco,mlp_top,85dd5ca,sign-off,-5.2,,+10.1 (FF),0,0,4522,"make signoff again in the same clean clone after the pending setup row was added (no stage made again): tile SIGNOFF PASS, top SIGNOFF OPEN, 26 checks pass, open slack (the pending setup row), equiv and rtl (tool rows); figures unchanged"

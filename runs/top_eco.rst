@@ -523,6 +523,17 @@ skew 37.2 ps; clock slew 45.0 ps; 559,896 um of wire, 0 router and 0 DRC
 violations; 133.2 mW; IR drop 1.49%. The miss went into
 ``signoff/pending`` as ``mlp_top:slack:setup/*``.
 
+``make signoff`` then ran again in the same clone at 85dd5ca. Every digest
+matched, so no stage was made again. The figures in ``runs/signoff.csv``
+came out unchanged::
+
+   SIGNOFF PASS mlp_tile: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN mlp_top (not signed off): 26 passed; open: equiv, rtl, slack; not applicable: lock, frozen, antenna, rebuilt, record
+
+``lock`` is N/A in both: the clone has no locked limits beside it to
+compare with. The checkout's own copies, which its configurations
+include, are in force.
+
 Room for useful skew at the entry gates (probe of top-final_eco)
 -----------------------------------------------------------------
 

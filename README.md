@@ -27,9 +27,10 @@ the committed ECO script (`runs/top_eco.rst`). Its whole sign-off run
 misses setup at SS by 5.2 ps on one endpoint, tile 7's `result_valid` to a
 result FIFO entry gate, listed in `signoff/pending`; slew, clocks, hold,
 DRC and LVS pass, and `equiv` and `rtl` stay open on `tool:` rows (see
-"Open items"). A copy given two more timing rounds by hand,
-`top-final_eco_trial2`, passed that path at +4.0 ps and ended SIGNOFF OPEN
-on the `tool:` rows alone, but `make` does not reproduce it.
+"Open items"); the whole run ends SIGNOFF OPEN. An earlier top whose ECO
+rounds were run partly by hand, `top-final_eco_trial2`, passed that path at
++4.0 ps and ended SIGNOFF OPEN on the `tool:` rows alone, but `make` does
+not reproduce it.
 
 RTL freeze
 ----------
@@ -71,14 +72,14 @@ Targets and results
 | Vt mix per level | SLVT at most 32%, RVT at least 30% | tile 16.2% SLVT and 69.2% RVT; top 5.9% SLVT and 62.4% RVT after the ECO stage, both routed | `scripts/vt_mix.tcl` on `tile-main4` and `top-final_eco`, in `make signoff` | ecfd07d |
 | Scan shift | every chain shifts | tile: 2 chains of 610 flops pass; top: 17 chains pass, 16 through the tiles | `scripts/scan_shift_check.py` on `tile-main4` and `top-final_eco`, in `make signoff` | ecfd07d |
 | Sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks (27 in the clean rebuild, which also ran `record`) | whole `signoff run` of `tile-main4`, `runs/signoff.csv` | 11f2c83, rebuilt at a94431b |
-| `make signoff` from a clean clone | runs end to end | ran in 2 h 40 min at 8 threads: tile PASS, top SIGNOFF FAIL (stale pending rows and figures that moved from the recorded run, besides the open misses), own checks 8 of 10 pass (flat timing fails) | clean clone of a94431b | a94431b |
+| `make signoff` from a clean clone | runs end to end | ran in 3 h 55 min at 8 threads in a clean clone of ecfd07d whose build held the tile and top runs with matching digests: ECO stage, views, tile SIGNOFF PASS, top SIGNOFF FAIL on the setup miss, own checks 9 of 10 (flat timing fails); run again at 85dd5ca with the pending setup row: tile PASS, top SIGNOFF OPEN; a clean clone with an empty build rebuilt the tile and the top to GDS identical apart from dates | clean clones of ecfd07d and 85dd5ca | ecfd07d |
 | Setup at SS, top | 0 ps | -5.2 ps on 1 endpoint (`g_tile[7]`'s `result_valid` to `g_entry[0]`'s entry gate), pending; +154.3 ps at TT, +218.9 ps at FF; -36.1 ps before the ECO stage; +4.0 ps in the hand-made `top-final_eco_trial2` | whole sign-off run of `top-final_eco` in `make signoff` | ecfd07d |
 | Hold at every corner, top | 0 ps | +11.3 ps at SS, +15.5 ps at TT, +10.1 ps at FF; -14.6 ps at FF on 195 endpoints before the ECO stage | whole sign-off run of `top-final_eco` in `make signoff` | ecfd07d |
 | Static IR drop, top | at most 2% (3% with the tile) | 1.49% (10.4 mV), fed over its M9 straps | whole sign-off run of `top-final_eco` in `make signoff` | ecfd07d |
 | Power, top | 2 mW per SRAM assumed | 133.2 mW with eight tiles and fifteen SRAMs | whole sign-off run of `top-final_eco` in `make signoff` | ecfd07d |
 | Routing, top | 0 violations, signals to M7, M8 and M9 for power | 0 router violations, DRC clean, 559,896 um of wire, none on M8 or M9 | `top-final_eco`, sign-off's `routing` and `drc` in `make signoff` | ecfd07d |
 | Flat timing across the hierarchy | met | setup -17.7 ps at SS (TNS -49.6 ps; tile 7's `result_valid` to the result FIFO's entry gates, and -9.3 ps from `u_control_regs.precision[1]` into tile 6), hold met (+11.3 ps at SS, +7.5 ps at FF) (func mode) | `scripts/flat_timing.sh` on the sign-off runs' netlists and parasitics of `top-final_eco`, in `make signoff` | ecfd07d |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, including slack, electrical, clocks, DRC, LVS, routing, structure, power, IR, bench, mutants, gate simulation, levels and faults; open: equiv and rtl, on `tool:` rows only (`top-final_eco`: 26 pass, slack and electrical open as well) | whole `signoff run` of `top-final_eco_trial2` with `--record`, `runs/signoff.csv` | 5d29167 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, including electrical, clocks, DRC, LVS, routing, structure, power, IR, bench, mutants, gate simulation, levels and faults; open: slack (the pending setup miss of -5.2 ps), equiv and rtl (`tool:` rows); the first run, before the setup row was added, ended SIGNOFF FAIL on that miss; `top-final_eco_trial2`, made by hand, ended SIGNOFF OPEN on the `tool:` rows alone | whole `signoff run` of `top-final_eco` with `--record` in `make signoff`, `runs/signoff.csv` | 85dd5ca |
 
 Using it
 --------
@@ -91,7 +92,7 @@ and Python 3 with pytest.
 | Command | What it does |
 |---|---|
 | `make test` | The landing checks: model and own-check tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile flow through placement, `signoff run --early` at both levels, the floorplan check and the four-state reset check |
-| `make signoff` | From a clean checkout: both levels to GDS, the top's ECO stage (`top-final_eco`), their views, a whole `signoff run` of each level and `scripts/own_checks.sh`. It ran end to end from a clean clone of a94431b, before the ECO stage joined it |
+| `make signoff` | From a clean checkout: both levels to GDS, the top's ECO stage (`top-final_eco`), their views, a whole `signoff run` of each level and `scripts/own_checks.sh`. It fails at the end if any step failed. Stages whose input digests match are not made again |
 | `make tile-finish`, `make top-finish` | The flow of one level to GDS (`TILE_VARIANT` and `TOP_VARIANT` name the run folder; stages `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route` stop earlier) |
 | `make views` | GDS, LEF, netlist, SPEF, SDC and Liberty of both levels into `build/views/`, each corner written in a session of its own |
 | `make tile-eco`, `make top-eco` | The ECO stage on a routed run, in a copy `VARIANT_eco` (`flow/scripts/eco.tcl`, `runs/top_eco.rst`). A clock stage moves late port-register leaves up the tree, sizes up clock gates over the slew bound, removes tile tap delays that leave a tile late, and gives registers far from their leaf a buffer. Three timing rounds follow: SLVT swaps on failing paths, a buffer half way along long wires on setup paths (BUFx12f) and far loads over the slew bound (BUFx4f), slew and hold repair, local buffers taken off setup misses, and the nets of the last router's violations, and of any pin that stopped it, routed again. Each step is routed incrementally and extracted before the next |
