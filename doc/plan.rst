@@ -263,9 +263,13 @@ them with no traffic.
 Result backpressure and FIFO depth
 ----------------------------------
 
-The result FIFO holds whole 512-bit packets. It is written when all tiles'
-``result_valid`` are high and the pipeline is neither frozen nor flushed at
-that edge. Its level counts packets written whose last beat has not yet been
+The result FIFO holds whole 512-bit packets. It is written when tile 4's
+``result_valid`` is high and the pipeline is neither frozen nor flushed at
+that edge. The tiles run in lockstep, so tile 4, which sits beside the FIFO,
+stands for all eight, and the result unit asserts that their markers agree.
+Waiting for every tile put the wire from tile 7 at the south end of the
+column on the FIFO's entry gates, the worst path of run ``top-final_eco``
+(-5.2 ps at SS in its sign-off, -17.7 ps in flat timing). Its level counts packets written whose last beat has not yet been
 loaded into the output register. ``fifo_stall`` is decoded from the level
 register with no further register, so a write at edge w is seen by the port
 register at w+1 and freezes the pipeline from edge w+4.
@@ -340,18 +344,22 @@ Floorplan
 ---------
 
 Both levels take utilization as the placed area of standard cells, SRAMs and
-tiles over the core area. We use an average of 0.13 um2 per cell (est.) and
-the macro's LEF size of 8.36 x 33.6 um (281 um2).
+tiles over the core area. The planned sizes below are the counts of the
+synthesized netlists at M = 4 (runs ``tile-main4`` and ``top-final``, table
+in ``runs/synthesis_size.rst``). The requirements' estimates were 24,000
+cells a tile and 14,000 in the top's own logic. The SRAM macro's LEF size is
+8.36 x 33.6 um (281 um2).
 
 Tile:
 
-- 24,000 cells (est.) x 0.13 um2 = 3,120 um2, so 5,380 um2 of core at 58%.
-- The outline is 140.0 um wide and 38.9 um tall (144 rows of 0.27 um), or
-  5,440 um2 (est.).
+- 17,882 cells with 2,317 um2 of cell area, so 3,996 um2 of core at 58%.
+- The flow sizes the core from the scan netlist, which is a little larger.
+  The outline is 124.4 um wide and 36.2 um tall, or 4,503 um2, against the
+  specification's 4,550 um2.
 - All tile signal pins are on the west edge, facing the spine. At M = 4 there
   are 346 of them (clock and scan included). Pins alternate between M4 and M6.
-  At three tracks apart, the 38.9 um edge offers 270 slots on M4 and 203 on
-  M6, enough for 346 with room to spare.
+  The 36.2 um edge offers 251 slots on M4 and 188 on M6, enough for 346 with
+  room to spare.
 - West edge order, north to south: ``result``, ``result_valid`` and
   ``overflow``, then the configuration inputs, the control inputs
   (``operand_valid``, ``pass_first``, ``pass_last``, ``stall``, ``flush``,
@@ -360,10 +368,12 @@ Tile:
 
 Top:
 
-- Area = (8 x 5,440 + 15 x 281 + 3,000) / 0.52 = 97,600 um2 (est.), where
-  3,000 um2 (est.) is the top's own logic counted from its registers (about
-  5,500 flops, the result FIFO and the hold cells at the SRAM pins).
-- At 1:2.5 the outline is about 198 um wide and 494 um tall (est.).
+- Core area = (40,224 + 2,691) / 0.52 = 82,546 um2, where 40,224 um2 are the
+  eight tiles and fifteen SRAMs, and 2,691 um2 are the top's own 18,700
+  cells (5,775 flops, mostly SRAM output registers, tile boundary registers,
+  the result FIFO and the bias registers).
+- At 1:2.5 the outline is 186.9 um wide and 460.9 um tall from the scan
+  netlist, or 86,142 um2, against the specification's 87,000 um2.
 - A spine about 53 um wide (est.) runs along the west edge. From west to east
   it holds the port registers beside the pins (10 um), a sub-column of SRAMs
   placed MY (8.4 um), a shared channel of about 18 um for the address
@@ -372,8 +382,8 @@ Top:
   with the activation select (8 um). The macro's pins are on its west edge in
   R0, so both sub-columns face the shared channel.
 - The eight tiles stand in one column east of the spine, tile 0 at the north,
-  with channels of 12 um (the limit). The column is 8 x 38.9 + 7 x 12 = 395 um
-  tall and is centred on the block, leaving about 50 um at each end (est.).
+  with channels of 10 um (the limit is 12). The column is 8 x 36.2 + 7 x 10 =
+  360 um tall and is centred on the block, leaving about 50 um at each end.
   Nothing crosses a channel from east to west, since every tile pin faces the
   spine.
 - The weight SRAMs of each tile pair are level with that pair. At M = 4 each
@@ -480,6 +490,14 @@ the tile an input delay of 350 ps and an output delay of 450 ps on 889 ps:
   250 ps, which leaves 100 ps of margin. Tile outputs go to the result FIFO
   and ``STATUS`` at mid-height, up to half the column away, so the top gets
   the larger share on outputs.
+- The job settings (``precision``, the signedness bits, ``shift`` and
+  ``bias_enable``) were the exception. One register in ``control_regs``
+  drove all eight tiles, and flat timing of run ``top-final_eco`` missed
+  setup by 9.3 ps from ``precision[1]`` into tile 6. Each tile now takes
+  them from a copy register of its own beside it, loaded on every edge.
+  The settings hold still while the block is busy and a job's first
+  operands reach the tiles many edges after ``START``, so the edge of delay
+  changes no result.
 - Tile share: 862 - 350 = 512 ps for the wire from the pin to the boundary
   register and its setup, and 862 - 450 = 412 ps for the clock-to-output and
   the wire to the pin.

@@ -331,6 +331,24 @@ module mlp_top
   logic [TILES-1:0]                       tile_result_valid;
 
   for (genvar t = 0; t < TILES; t++) begin : g_tile
+    // Mode copy beside each tile
+    // Job settings hold while the block is busy, so each tile can take them
+    // one edge late. The keep stops synthesis from merging the eight copies.
+    logic [1:0] mode_precision;
+    logic       mode_weight_signed;
+    logic       mode_activation_signed;
+    logic [5:0] mode_shift;
+    logic       mode_bias_enable;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      mode_precision <= precision;
+      mode_weight_signed <= weight_signed;
+      mode_activation_signed <= activation_signed;
+      mode_shift <= shift;
+      mode_bias_enable <= bias_enable;
+    end
+
     mlp_tile u_tile (
       .clk               (clk),
       .rst_n             (tile_reset_n[t]),
@@ -341,11 +359,11 @@ module mlp_top
       .pass_last         (pass_last[t]),
       .weight            (weight[t]),
       .activation        (activation[t]),
-      .precision         (precision),
-      .weight_signed     (weight_signed),
-      .activation_signed (activation_signed),
-      .shift             (shift),
-      .bias_enable       (bias_enable),
+      .precision         (mode_precision),
+      .weight_signed     (mode_weight_signed),
+      .activation_signed (mode_activation_signed),
+      .shift             (mode_shift),
+      .bias_enable       (mode_bias_enable),
       .bias              (bias[t]),
       .overflow_clear    (overflow_clear[t]),
       .result            (tile_result[t]),

@@ -4,7 +4,8 @@ module result_unit
 #(
   localparam int PACKET_BITS = TILES * ACCUMULATOR_BITS,
   localparam int BEAT_BITS = 2 * ACCUMULATOR_BITS,
-  localparam int BEATS = PACKET_BITS / BEAT_BITS
+  localparam int BEATS = PACKET_BITS / BEAT_BITS,
+  localparam int MARKER_TILE = TILES / 2     // tile 4 sits beside the FIFO
 ) (
   input  logic                                  clk,
   input  logic                                  core_reset,
@@ -45,8 +46,11 @@ module result_unit
 
   // FIFO WRITE
   // A readout held by a freeze is written once, on the edge that releases it.
+  // The tiles run in lockstep (checked below), so the marker of the tile
+  // beside the FIFO stands for all eight, and the write never waits on a
+  // wire from the ends of the column.
   always_comb begin
-    write = (&tile_result_valid) & ~frozen & ~flush;
+    write = tile_result_valid[MARKER_TILE] & ~frozen & ~flush;
     pass_written = write;
     fifo_stall = level >= LEVEL_BITS'(STALL_LEVEL);
   end

@@ -171,8 +171,6 @@ The top's sign-off figures are those of the whole sign-off run of
   at -5.2 ps and more: flat timing reads tile 7's `result_valid` about
   12 ps later than its Liberty view gives it (see the last weakness). It
   also misses by -9.3 ps from `u_control_regs.precision[1]` into tile 6.
-- The locked cell limits are twice the requirements' estimates
-  (`locked_planned_size` in `signoff/pending`).
 - Rebuilds. `make signoff` ran in a clean clone of ecfd07d whose build
   folder held copies of the tile run, its views and the top run `final`,
   with digests that matched the checkout: it made the ECO stage, the top's
