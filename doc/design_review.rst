@@ -282,3 +282,69 @@ R16 and R17 are the faults that were found. Both are fixed, R16 in the specifica
        synthesis, and its worst unplaced slack from +73 to +109 ps.
      - ``tb/mlp_tile_tb.sv``, all runs, and the size record
        (``runs/synthesis_size.rst``).
+
+
+Review of the closure changes
+-----------------------------
+
+Two later changes were reviewed in the same way, by one reviewer who had no
+part in them and got only the requirements, the plan and the interface
+specification. The result FIFO is now written on tile 4's readout marker
+alone, and each tile takes the job settings from a copy register beside it.
+The reviewer worked resets of each domain alone, flush and stall at every
+phase of a readout, a job started right after a settings write, refused
+settings writes, a bias write during a job, the FIFO depth and the ways in
+which tile 4's marker could differ from another tile's. None of these failed.
+The faults found are all minor and concern the documents and the checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R18
+     - The tile's output budget was given twice, as 450 ps in the plan and
+       350 ps in the interface specification. The new write path from tile
+       4's ``result_valid`` depends on it.
+     - minor
+     - Fixed in the interface specification, which now gives 450 ps as the
+       tile's constraints do.
+     - constraints/mlp_tile.sdc, read against both documents
+   * - R19
+     - The documents said that every tile output is captured by a top
+       register. Only tile 4's ``result_valid`` is now used, and the lockstep
+       assertion in ``result_unit`` exists in RTL simulation only.
+     - minor
+     - Fixed in the interface specification. Netlist simulation relies on the
+       bench's packet compare, which sees a tile out of step as a wrong
+       packet.
+     - tb/mlp_top_tb.sv, every run, on the RTL and on the netlist (gate
+       simulation)
+   * - R20
+     - The end of ``BUSY`` after a normal job was not specified. If it
+       followed the address generator, a settings write could land while the
+       last packet is frozen in the tiles and change its shift.
+     - minor
+     - None needed in the RTL. ``BUSY`` counts the passes in flight and falls
+       on the edge after the FIFO write of the job's last packet. The
+       interface specification now gives that edge.
+     - tb/mlp_top_tb.sv, run ``backpressure`` (writes refused while busy)
+   * - R21
+     - ``bias`` and ``overflow_clear`` still run from ``control_regs`` to
+       every tile, and each tile's ``overflow`` back to it, on the same port
+       budgets as the settings that missed by 9.3 ps.
+     - minor
+     - Left as they are until flat timing of the rebuilt top reads them. A
+       miss there gets a copy register beside each tile.
+     - flat timing (``scripts/flat_timing.sh``)
+   * - R22
+     - The lockstep assertion cannot fire under legal stimulus, so it has
+       not been seen to fail.
+     - minor
+     - Open. A planted fault that holds one band's stall copy for an extra
+       edge would show it.
+     - not yet covered

@@ -315,8 +315,10 @@ Ports of mlp_tile
 The tile is a hard macro with every signal pin on its west edge. Every input
 except ``clk``, ``scan_en`` and ``scan_in`` is captured by a boundary register,
 and every output comes straight from a tile register. In ``mlp_top`` every
-tile input is driven by a top register and every output is captured by one.
-Budgets at the tile pins are 350 ps of input and output delay on ``clk``.
+tile input is driven by a top register and every output that the top uses is
+captured by one. The top uses ``result_valid`` of tile 4 alone, since the
+tiles run in lockstep, and leaves the other seven open. Budgets at the tile
+pins are 350 ps of input delay and 450 ps of output delay on ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -704,6 +706,8 @@ handshake, both counted in ``clk`` edges.
      - X+3, or the first later moving edge
    * - ``BUSY`` set (``START``)
      - X+2, so reads sampled from X+3 return 1
+   * - ``BUSY`` cleared at the end of a job
+     - the edge after the result FIFO write of the job's last packet
    * - Overflow flags cleared in the tiles (``STATUS`` W1C)
      - X+3
    * - Fill beats of bank b use the written ``FILL_POINTER[b]``
