@@ -119,8 +119,6 @@ def read_chains(path):
             rows = chains.setdefault(chain, [])
             if position != len(rows):
                 raise CheckError(f"{path}:{number}: chain {chain} position {position} out of order")
-            if rows and rows[-1][0] == "tile":
-                raise CheckError(f"{path}:{number}: chain {chain} continues after its tile")
             if kind == "flop":
                 rows.append(("flop", plain(name)))
             elif kind == "tile":
@@ -134,10 +132,12 @@ def read_chains(path):
 
 
 # Every stage is an SDFH whose QN drives the next SI directly, so a chain of n
-# flops delays by n cycles and inverts when n is odd.
+# flops delays by n cycles and inverts when n is odd. A block's chain counts
+# with its own length wherever the chain file places it.
 def chain_length(chain, rows, module, blocks, problems):
     length = 0
     parts = []
+    flops = 0
     for kind, item in rows:
         if kind == "flop":
             cell = module.cells.get(item)
@@ -146,6 +146,7 @@ def chain_length(chain, rows, module, blocks, problems):
             elif not cell.startswith("SDFH"):
                 problems.append(f"chain {chain}: {item} is a {cell}")
             length += 1
+            flops += 1
         else:
             instance, index = item
             cell = module.cells.get(instance)
@@ -156,9 +157,16 @@ def chain_length(chain, rows, module, blocks, problems):
             if index not in block_chains:
                 problems.append(f"chain {chain}: {cell} has no chain {index}")
                 continue
-            parts.append(f"({length} + {cell} chain {index}, {len(block_chains[index])})  ")
+            if flops:
+                parts.append(f"{flops} flops")
+                flops = 0
+            parts.append(f"{cell} chain {index} of {len(block_chains[index])}")
             length += len(block_chains[index])
-    return length, "".join(parts)
+    if not parts:
+        return length, ""
+    if flops:
+        parts.append(f"{flops} flops")
+    return length, ", then ".join(parts) + "  "
 
 
 def unchained_flops(module, chains, allowed, problems):

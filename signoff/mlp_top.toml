@@ -84,7 +84,7 @@ load_ff = 4
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops and are chained after placement, through the tiles' chains"
+reason = "scan flops replace the plain flops and are chained after placement; each chain enters its tile from scan_in as the RTL connects it, and the tile's scan_out runs through a band of the top's own flops to scan_out, so scan_out, and scan_in[16] with the aclk chain, differ from the RTL"
 
 # The pins reach only the first stage of each synchronizer. Scan shift holds
 # both resets high, so the entries apply to the functional mode.

@@ -50,6 +50,10 @@ class Netlist:
         for chain in range(self.chains):
             source = self.wire(f"scan_input_net_{chain}")
             self.cell("BUFx2_ASAP7_75t_L", f"\\scan_input_scan_in[{chain}] ", [("A", f"scan_in[{chain}]"), ("Y", source)])
+            if self.through_tile:
+                tile_output = self.wire(f"tile_out_{chain}")
+                self.tile_links.append((source, tile_output))
+                source = tile_output
             names = []
             for position in range(self.lengths[chain]):
                 name = f"\\stage[{chain}].data[{position}]$_DFF_P_ "
@@ -66,10 +70,6 @@ class Netlist:
                 previous_qn = qn
                 source = qn
                 names.append(name)
-            if self.through_tile:
-                tile_output = self.wire(f"tile_out_{chain}")
-                self.tile_links.append((source, tile_output))
-                source = tile_output
             self.cell("BUFx2_ASAP7_75t_L", f"\\scan_output_scan_out[{chain}] ", [("A", source), ("Y", f"scan_out[{chain}]")])
             self.order.append(names)
 
@@ -84,11 +84,11 @@ class Netlist:
     def tsv(self, tiles=None):
         rows = ["chain\tposition\tkind\tname"]
         for chain, names in enumerate(self.order):
-            for position, name in enumerate(names):
+            if tiles:
+                rows.append(f"{chain}\t0\ttile\t{tiles[chain]}")
+            for position, name in enumerate(names, start=1 if tiles else 0):
                 escaped = name.strip().lstrip("\\").replace("[", "\\[").replace("]", "\\]")
                 rows.append(f"{chain}\t{position}\tflop\t{escaped}")
-            if tiles:
-                rows.append(f"{chain}\t{len(names)}\ttile\t{tiles[chain]}")
         return "\n".join(rows) + "\n"
 
 
@@ -98,8 +98,8 @@ def tile_netlist(lengths=(7, 8)):
     return netlist
 
 
-# The top's chain c runs through its own flops into chain c of one tile, whose
-# scan_out drives the top's scan_out[c].
+# The top's chain c runs from scan_in[c] through chain c of one tile, whose
+# scan_out feeds the top's own flops on to scan_out[c].
 def top_netlist(lengths=(5, 5)):
     netlist = Netlist("mlp_top", lengths, through_tile=True)
     netlist.build()
@@ -239,8 +239,8 @@ def test_good_top_passes(tmp_path, top):
     assert result.returncode == 0, result.stdout
     lines = chain_lines(result.stdout)
     assert len(lines) == 2
-    assert "length    11  (5 + mlp_tile chain 0, 6)  inverting" in lines[0]
-    assert "length    12  (5 + mlp_tile chain 1, 7)  true" in lines[1]
+    assert "length    11  mlp_tile chain 0 of 6, then 5 flops  inverting" in lines[0]
+    assert "length    12  mlp_tile chain 1 of 7, then 5 flops  true" in lines[1]
     assert all(line.endswith("PASS") for line in lines)
 
 
@@ -254,6 +254,18 @@ def test_broken_tile_chain_fails_at_top(tmp_path, top):
     lines = chain_lines(result.stdout)
     assert lines[0].endswith("PASS") and lines[1].endswith("FAIL")
     assert "a delay of 11, inverting" in result.stdout
+
+
+def test_skipped_top_flop_after_tile_fails(tmp_path, top):
+    (netlist, chains), (tile_netlist_file, tile_chains) = top
+    text = netlist.read_text()
+    assert ".SI(_q0_1_))" in text
+    netlist.write_text(text.replace(".SI(_q0_1_))", ".SI(_q0_0_))"))
+    result = run_check(tmp_path, netlist, chains, "--block", str(tile_netlist_file), str(tile_chains))
+    assert result.returncode == 1
+    lines = chain_lines(result.stdout)
+    assert lines[0].endswith("FAIL") and lines[1].endswith("PASS")
+    assert "a delay of 10, true" in result.stdout
 
 
 def test_top_without_tile_chains_fails(tmp_path, top):

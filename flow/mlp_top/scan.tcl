@@ -32,10 +32,11 @@ foreach inst [$block getInsts] {
 set chains [expr {2 * [array size tile]}]
 
 # CHAINS
-# Chain 2t+c runs from scan_in[2t+c] through a band of the top's clk flops
-# into chain c of tile t, whose scan_out[c] already drives scan_out[2t+c].
-# The clk flops are cut into equal bands north to south, so each band lies
-# beside its tile. Chain 16 holds the aclk flops.
+# Chain 2t+c enters chain c of tile t straight from scan_in[2t+c], as the RTL
+# connects it, and runs from the tile's scan_out[c] through a band of the
+# top's clk flops to scan_out[2t+c]. The clk flops are cut into equal bands
+# north to south, so each band lies beside its tile. Chain 16 holds the aclk
+# flops.
 set clk_flops [lsort -integer -decreasing -index 0 $clk_flops]
 set order_file $::env(RESULTS_DIR)/scan_chains.tsv
 set channel [open $order_file w]
@@ -49,16 +50,35 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend members [lindex $entry 1]
   }
   set first $last
+  set tile_instance $tile([expr {$chain / 2}])
+  set index [expr {$chain % 2}]
 
-  set tile_input [$tile([expr {$chain / 2}]) findITerm "scan_in\[[expr {$chain % 2}]\]"]
-  set source [$tile_input getNet]
-  $tile_input disconnect
-  set input_port [$block findBTerm "scan_in\[$chain\]"]
-  set ordered [serpentine $members [location_of $input_port] [location_of $tile_input] 5.0]
-  incr removed [stitch_chain $chain $source $ordered $tile_input]
-  write_chain $channel $chain $ordered
-  puts $channel [join [list $chain [llength $ordered] tile "[$tile([expr {$chain / 2}]) getName] [expr {$chain % 2}]"] "\t"]
-  utl::info FLW 934 "Scan chain $chain: [llength $ordered] flops, then [$tile([expr {$chain / 2}]) getName] chain [expr {$chain % 2}]."
+  # Tile input keeps its RTL connection
+  set net [[$tile_instance findITerm "scan_in\[$index\]"] getNet]
+  set port ""
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      set port [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$port ne "scan_in\[$chain\]"} {
+    utl::error FLW 938 "[$tile_instance getName] scan_in\[$index\] is not reached from scan_in\[$chain\] through buffers."
+  }
+
+  set tile_output [$tile_instance findITerm "scan_out\[$index\]"]
+  set output_port [$block findBTerm "scan_out\[$chain\]"]
+  lassign [tile_scan_output $tile_output "scan_out\[$chain\]"] source sink
+  set ordered [serpentine $members [location_of $tile_output] [location_of $output_port] 5.0]
+  incr removed [stitch_chain $chain $source $ordered $sink]
+  puts $channel [join [list $chain 0 tile "[$tile_instance getName] $index"] "\t"]
+  write_chain $channel $chain $ordered 1
+  utl::info FLW 934 "Scan chain $chain: [$tile_instance getName] chain $index, then [llength $ordered] flops."
 }
 
 set input_port [$block findBTerm "scan_in\[$chains\]"]
