@@ -56,7 +56,7 @@ $(STAMP_DIR)/tile-flow: FORCE
 	STAMP_EXTRA="$(TILE_VARIANT) $(DONT_USE_CELLS)" scripts/input_stamp.sh $@ $(TILE_INPUTS)
 
 $(STAMP_DIR)/tile-views: $(STAMP_DIR)/tile-flow FORCE
-	scripts/input_stamp.sh $@ $< flow/scripts/write_abstract.tcl
+	STAMP_EXTRA="$(TILE_CLOCK_TRANSITION)" scripts/input_stamp.sh $@ $< flow/scripts/write_abstract.tcl
 
 # The top reads the tile through its views, so their content is an input.
 $(STAMP_DIR)/top-flow: $(TILE_VIEWS)/mlp_tile.lef FORCE
@@ -148,12 +148,20 @@ top-step:
 # build/views/LEVEL. Each Liberty view is written in a session with its
 # corner alone, from the constraints without a driving cell.
 
+# CLOCK AT THE TILE
+# Each tile's clk is driven by a BUFx4_ASAP7_75t_L tap of the top's tree.
+# The tile's views are written with the mean transition at the seven tiles
+# so driven in run top-final_eco, rise then fall in ps, so that their clock
+# tree paths and arcs are the tile's own as placed in the top. The top's
+# views keep an ideal clock edge.
+TILE_CLOCK_TRANSITION := slow {38.7 34.0} typical {26.6 24.5} fast {20.4 19.4}
+
 define level_views
 	mkdir -p $(2)
 	for corner in $(4); do \
 	  $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner ABSTRACT_CORNER=$$corner \
-	    ABSTRACT_SOURCE=6_final ABSTRACT_VIEW=1 || exit 1; \
+	    ABSTRACT_SOURCE=6_final ABSTRACT_VIEW=1 ABSTRACT_CLOCK_TRANSITION='$(6)' || exit 1; \
 	  cp $(1)/$(5)_$$corner.lib $(2)/$(5)_$$corner.lib; \
 	done
 	cp $(1)/$(5).lef $(2)/$(5).lef
@@ -173,7 +181,7 @@ $(TOP_RESULTS)/6_final.gds: $(STAMP_DIR)/top-flow
 	$(TOP_ORFS) finish
 
 $(TILE_VIEWS)/mlp_tile.lef: $(TILE_RESULTS)/6_final.gds $(STAMP_DIR)/tile-views
-	$(call level_views,$(TILE_RESULTS),$(TILE_VIEWS),$(TILE_ORFS),slow typical fast,mlp_tile)
+	$(call level_views,$(TILE_RESULTS),$(TILE_VIEWS),$(TILE_ORFS),slow typical fast,mlp_tile,$(TILE_CLOCK_TRANSITION))
 
 $(STAMP_DIR)/top-views: $(STAMP_DIR)/top-eco FORCE
 	scripts/input_stamp.sh $@ $< flow/scripts/write_abstract.tcl

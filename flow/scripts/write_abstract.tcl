@@ -30,6 +30,28 @@ if {$stage >= 4} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# CLOCK TRANSITION
+# write_timing_model starts every arc and clock tree path from a clock port's
+# transition, and would add a driving cell's own delay to them as well. The
+# ports therefore get the transition that the parent's tree delivers, from
+# ABSTRACT_CLOCK_TRANSITION (corner, then rise and fall in ps, as in
+# "slow {38.7 34.0} fast {20.4 19.4}"). Without it they are ideal.
+if {[info exists ::env(ABSTRACT_CLOCK_TRANSITION)] && $::env(ABSTRACT_CLOCK_TRANSITION) ne ""} {
+  set transitions $::env(ABSTRACT_CLOCK_TRANSITION)
+  if {![dict exists $transitions $corner] || [llength [dict get $transitions $corner]] != 2} {
+    error "ABSTRACT_CLOCK_TRANSITION has no rise and fall for the $corner corner: $transitions"
+  }
+  lassign [dict get $transitions $corner] rise fall
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [get_ports [get_full_name $source]]
+      set_input_transition -rise $rise $port
+      set_input_transition -fall $fall $port
+      puts "Clock port [get_full_name $port]: $rise ps rise, $fall ps fall at the $corner corner."
+    }
+  }
+}
+
 # VIEWS
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
