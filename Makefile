@@ -207,19 +207,18 @@ define layout_image
 	echo 'read_db $(1)/$(IMAGE_STAGE).odb; write_def $(2)/$(IMAGE_STAGE).def' > $(2)/write_def.tcl
 	openroad -exit -no_splash -threads 1 $(2)/write_def.tcl
 	klayout -zz -rd design=$(2)/$(IMAGE_STAGE).def -rd lefs="$(IMAGE_LEFS) $(3)" \
-	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
-	  -rd hide="20 21" -rd width=$(4) -rd height=$(5) -rd out=$(2)/$(IMAGE_STAGE).png \
+	  -rd width=$(4) -rd height=$(5) -rd under="$(6)" -rd out=$(2)/$(IMAGE_STAGE).png \
 	  -r $(CURDIR)/flow/scripts/layout_image.py
 endef
 
 tile-image:
-	$(call layout_image,$(TILE_RESULTS),$(BUILD_DIR)/mlp_tile/reports/asap7/mlp_tile/$(TILE_VARIANT),,2400,760)
+	$(call layout_image,$(TILE_RESULTS),$(BUILD_DIR)/mlp_tile/reports/asap7/mlp_tile/$(TILE_VARIANT),,1100,330,M1 M2 M3)
 
 # TOP_IMAGE_RUN names another top run folder to draw.
 TOP_IMAGE_RUN ?= $(TOP_VARIANT)_eco
 
 top-image:
-	$(call layout_image,$(BUILD_DIR)/mlp_top/results/asap7/mlp_top/$(TOP_IMAGE_RUN),$(BUILD_DIR)/mlp_top/reports/asap7/mlp_top/$(TOP_IMAGE_RUN),$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/mlp_tile.lef,800,1900)
+	$(call layout_image,$(BUILD_DIR)/mlp_top/results/asap7/mlp_top/$(TOP_IMAGE_RUN),$(BUILD_DIR)/mlp_top/reports/asap7/mlp_top/$(TOP_IMAGE_RUN),$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/mlp_tile.lef,450,1100,M1 M2 M3 M4)
 
 # CLOCK LEAVES
 # Every clock leaf of a top stage with its gate, registers and arrival at
