@@ -714,6 +714,26 @@ module mlp_tile_tb;
     flush_sampled = flush;
   end
 
+  // RESET VALUES
+  // The boundary register resets the tile on the edge after rst_n is sampled low, and a step taken on the
+  // edge after the last reset edge reaches the accumulator 5 edges and the readout register 7 edges later.
+  // Until then both outputs must read 0, whatever the model and the other inputs do.
+  int settled_edges = 1000;                  // edges since the tile's last reset edge
+  bit reset_sampled = 1'b0;
+
+  always @(posedge clk) begin
+    if (settled_edges <= 7 && result_valid !== 1'b0)
+      Bench::fail($sformatf("result_valid %b %0d edges after a reset edge", result_valid, settled_edges));
+    if (settled_edges <= 5 && overflow !== 1'b0)
+      Bench::fail($sformatf("overflow %b %0d edges after a reset edge", overflow, settled_edges));
+
+    if (reset_sampled)
+      settled_edges = 0;
+    else if (settled_edges < 1000)
+      settled_edges++;
+    reset_sampled = !rst_n;
+  end
+
   // RUN SELECTION
   string test_name;
   int seed;
