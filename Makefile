@@ -46,8 +46,8 @@ TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 ifeq ($(strip $(TILE_RTL)),)
 $(error No tile sources read from designs/mlp_tile.json)
 endif
-FLOW_SCRIPTS := $(addprefix flow/scripts/,edge_pins.tcl final_corners.tcl floorplan_size.tcl \
-  post_cts.tcl pre_cts.tcl repair_placed.tcl scan_chains.tcl scan_replace.tcl)
+FLOW_SCRIPTS := $(addprefix flow/scripts/,clock_balance.tcl clock_trunk.tcl edge_pins.tcl final_corners.tcl \
+  floorplan_size.tcl post_cts.tcl pre_cts.tcl repair_placed.tcl scan_chains.tcl scan_replace.tcl)
 TILE_INPUTS := $(TILE_RTL) constraints/mlp_tile.sdc $(sort $(wildcard flow/mlp_tile/*)) $(FLOW_SCRIPTS)
 TOP_INPUTS := $(RTL_FILES) constraints/mlp_top.sdc $(sort $(wildcard flow/mlp_top/*)) $(FLOW_SCRIPTS)
 TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/mlp_tile,.lef _slow.lib _typical.lib _fast.lib)

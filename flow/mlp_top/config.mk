@@ -89,8 +89,35 @@ export CTS_LEAF_LIMIT = 30
 # aclk is balanced to clk, since the AXI4-Lite slave and the control
 # registers exchange timed paths in both directions.
 export CLOCK_BALANCE = aclk clk
-export CLOCK_BALANCE_TOLERANCE = 10
+export CLOCK_BALANCE_TOLERANCE = 6
 export CLOCK_BALANCE_BUFFER = BUFx2_ASAP7_75t_R
+# The clock runs from the port down the spine in a trunk to eight bands
+# (flow/scripts/clock_trunk.tcl), the tiles on a trunk of their own along
+# their clock pins; the builder makes only the trees of register groups of
+# bounded size and reach below the trunk's taps.
+export CTS_TRUNK = 1
+export CTS_TRUNK_CLOCK = clk
+export CTS_TRUNK_LEVELS = 3
+export CTS_TRUNK_X = 27.5
+export CTS_TRUNK_TILE_X = 48.5
+export CTS_TRUNK_SPLIT_X = 54
+export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_TRUNK_GROUP_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_TRUNK_GROUP_SIZE = 160
+export CTS_TRUNK_GROUP_SPAN = 60
+export CTS_TRUNK_GATE_SPAN = 115
+export CTS_TRUNK_GATE_OFFSETS = -3 3 -4.5 4.5
+export CTS_TRUNK_GATE_MASTER = ICGx2
+export CTS_TRUNK_OTHER_NETS = aclk
+export CTS_TRUNK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_TRUNK_TRIM_TOLERANCE = 3
+export CTS_TRUNK_TRIM_ROOTS = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_R \
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL
+export CTS_TRUNK_TRIM_DELAYS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L
+export CTS_TRUNK_NDR_LAYERS = M4:M7 *2
+export CTS_TRUNK_LAYERS = M5-M7
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0

@@ -1,4 +1,5 @@
 source /opt/signoff/sdc.tcl
+set trunk [expr {[info exists ::env(CTS_TRUNK)] && $::env(CTS_TRUNK)}]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
@@ -133,7 +134,7 @@ proc delay_net {net_name index} {
 }
 
 set ::gate_delays 0
-if {[info exists ::env(CTS_BALANCE_GATES)] && $::env(CTS_BALANCE_GATES)} {
+if {!$trunk && [info exists ::env(CTS_BALANCE_GATES)] && $::env(CTS_BALANCE_GATES)} {
   foreach clock_name $::env(CTS_BALANCE_GATES_CLOCKS) {
     set root [[[ord::get_db_block] findBTerm $clock_name] getNet]
     lassign [clock_loads $root] free gates
@@ -270,7 +271,7 @@ proc tap_pin {iterm net measured target excluded} {
 # t1 had a leaf of seven reset and FIFO registers 120 ps late, behind a long
 # wire to the west edge). One that arrives as early gets delay buffers.
 set ::tap_count 0
-if {[info exists ::env(CTS_LEAF_LIMIT)]} {
+if {!$trunk && [info exists ::env(CTS_LEAF_LIMIT)]} {
   foreach clock_name $::env(CTS_BALANCE_GATES_CLOCKS) {
     set root [[[ord::get_db_block] findBTerm $clock_name] getNet]
     set mean [mean_clock_arrival $clock_name slow]
@@ -307,6 +308,11 @@ if {[info exists ::env(CTS_LEAF_LIMIT)]} {
       }
     }
   }
+}
+
+# TRUNK
+if {$trunk} {
+  source [file join [file dirname $::env(PRE_CTS_TCL)] clock_balance.tcl]
 }
 
 # Macro pins and gates

@@ -45,3 +45,8 @@ if {[info exists ::env(CTS_TAPPED_GATES)] && $::env(CTS_TAPPED_GATES)} {
   }
   utl::info FLW 939 "Detached [llength $::detached_gate_pins] clock gates that drive only detached pins."
 }
+
+# CLOCK TRUNK
+if {[info exists ::env(CTS_TRUNK)] && $::env(CTS_TRUNK)} {
+  source [file join [file dirname $::env(PRE_CTS_TCL)] clock_trunk.tcl]
+}
