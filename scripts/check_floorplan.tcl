@@ -413,7 +413,12 @@ foreach inst $cells {
     dict set flop_clock $inst [clock_port_of [$inst findITerm CLK]]
   }
 }
-set chain_file [file join [file dirname $placed_odb] scan_chains.tsv]
+# After the top's tree the chains are ordered again by clock leaf, and the
+# order that placement stitched is kept beside it.
+set chain_file [file join [file dirname $placed_odb] scan_chains_placed.tsv]
+if {![file exists $chain_file]} {
+  set chain_file [file join [file dirname $placed_odb] scan_chains.tsv]
+}
 set recorded {}
 if {[file exists $chain_file]} {
   set recorded [read_chain_file $chain_file]

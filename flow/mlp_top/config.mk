@@ -71,6 +71,8 @@ export PLACE_REPAIR_ITERATIONS = 1500
 # repair_design buffers their long nets.
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/scan.tcl
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+# Chains regrouped by clock leaf after the tree, ahead of hold repair.
+export SCAN_REORDER_BY_LEAF = 1
 
 # CLOCK TREE AND REPAIR
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl

@@ -39,6 +39,7 @@ set chains [expr {2 * [array size tile]}]
 # flops.
 set clk_flops [lsort -integer -decreasing -index 0 $clk_flops]
 set order_file $::env(RESULTS_DIR)/scan_chains.tsv
+file delete -force [file rootname $order_file]_placed.tsv
 set channel [open $order_file w]
 puts $channel [join {chain position kind name} "\t"]
 set removed 0

@@ -133,7 +133,7 @@ proc trunk_tap {iterm measured target prefix} {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set index [incr ::tap_count]
   set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(CTS_TRUNK_TAP_BUFFER)] clock_tap_$index]
-  set tap_net [odb::dbNet_create [ord::get_db_block] clock_tap_$index]
+  set tap_net [odb::dbNet_create [ord::get_db_block] clock_tap_net_$index]
   $tap_net setSigType CLOCK
   foreach buffer_pin [$buffer getITerms] {
     if {[$buffer_pin isInputSignal]} { set tap_input $buffer_pin }

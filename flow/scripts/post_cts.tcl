@@ -357,6 +357,12 @@ if {[info exists ::env(CLOCK_BALANCE)]} {
   utl::info FLW 942 [format "%d buffers on %s, now %.1f ps ahead of %s." $inserted $follower $lag $leader]
 }
 
+# SCAN ORDER
+if {[info exists ::env(SCAN_REORDER_BY_LEAF)] && $::env(SCAN_REORDER_BY_LEAF)} {
+  source $::env(PROJECT_DIR)/flow/scripts/scan_chains.tcl
+  reorder_by_leaf $::env(RESULTS_DIR)/scan_chains.tsv
+}
+
 # REPAIR
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again before timing repair.

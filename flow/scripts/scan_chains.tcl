@@ -288,3 +288,214 @@ proc write_chain {channel chain flops {position 0}} {
     incr position
   }
 }
+
+# ORDER BY CLOCK LEAF
+# After the clock tree is built, each chain's flops are grouped by the net at
+# their CLK pin, so that most shifts stay on one leaf and need no hold delay.
+
+# The cell whose output reaches the pin through buffers alone.
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+# Buffers left driving nothing go, back to the first cell that is not one.
+proc remove_idle_buffers {net} {
+  set removed 0
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  return $removed
+}
+
+proc check_chain_order {chain flops} {
+  foreach previous [lrange $flops 0 end-1] flop [lrange $flops 1 end] {
+    if {[scan_source [$flop findITerm SI]] ne $previous} {
+      utl::error FLW 925 "Chain $chain: [$flop getName] does not shift from [$previous getName]."
+    }
+  }
+}
+
+proc chain_measures {flops} {
+  set changes 0
+  set length 0
+  foreach previous [lrange $flops 0 end-1] flop [lrange $flops 1 end] {
+    if {[[$previous findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet]} {
+      incr changes
+    }
+    lassign [$previous getLocation] x0 y0
+    lassign [$flop getLocation] x1 y1
+    incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return [list $changes $length]
+}
+
+# Items given as {item x y}, each next the nearest to the one before.
+proc nearest_tour {points start} {
+  lassign $start x y
+  set tour {}
+  while {[llength $points] > 0} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach point $points {
+      set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $points $best] item x y
+    lappend tour $item
+    set points [lreplace $points $best $best]
+  }
+  return $tour
+}
+
+# The chain's entry, first and last flop stay. The other flops go by leaf,
+# the first flop's leaf first and the last flop's leaf last, the rest each
+# to the nearest centroid, and within a leaf each to the nearest flop. On
+# the tree of run close1, serpentines of leaves and flops made 18% more scan
+# wire than these tours. Each moved SI is connected straight to its new QN,
+# so every stage stays one inversion. The placed order is kept beside the
+# file and read again when the stage runs a second time.
+proc reorder_by_leaf {order_file} {
+  set block [ord::get_db_block]
+  set placed_file "[file rootname $order_file]_placed.tsv"
+  if {![file exists $placed_file]} {
+    file copy $order_file $placed_file
+  }
+  set channel [open $placed_file]
+  set header [gets $channel]
+  set chains {}
+  while {[gets $channel line] >= 0} {
+    lassign [split $line "\t"] chain position kind name
+    dict lappend chains $chain [list $position $kind $name]
+  }
+  close $channel
+
+  set before {0 0}
+  set after {0 0}
+  set moved 0
+  set removed 0
+  set rows {}
+  dict for {chain entries} $chains {
+    set fixed {}
+    set flops {}
+    foreach entry [lsort -integer -index 0 $entries] {
+      lassign $entry position kind name
+      if {$kind eq "flop"} {
+        set flop [$block findInst $name]
+        if {$flop eq "NULL"} {
+          utl::error FLW 926 "Chain $chain: no flop $name."
+        }
+        lappend flops $flop
+      } elseif {[llength $flops] == 0} {
+        lappend fixed [list $chain $position $kind $name]
+      } else {
+        utl::error FLW 926 "Chain $chain: $kind $name follows its flops."
+      }
+    }
+    check_chain_order $chain $flops
+    set before [lmap total $before value [chain_measures $flops] {expr {$total + $value}}]
+
+    set ordered $flops
+    if {[llength $flops] > 3} {
+      set first [lindex $flops 0]
+      set last [lindex $flops end]
+      set members {}
+      foreach flop [lrange $flops 1 end-1] {
+        dict lappend members [[$flop findITerm CLK] getNet] $flop
+      }
+      set first_leaf [[$first findITerm CLK] getNet]
+      set last_leaf [[$last findITerm CLK] getNet]
+      set points {}
+      dict for {leaf group} $members {
+        set x 0
+        set y 0
+        foreach flop $group {
+          lassign [$flop getLocation] flop_x flop_y
+          incr x $flop_x
+          incr y $flop_y
+        }
+        set centroid($leaf) [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+        if {$leaf ne $first_leaf && $leaf ne $last_leaf} {
+          lappend points [list $leaf {*}$centroid($leaf)]
+        }
+      }
+      set leaves [nearest_tour $points [$first getLocation]]
+      if {[dict exists $members $first_leaf]} {
+        set leaves [linsert $leaves 0 $first_leaf]
+      }
+      if {$last_leaf ne $first_leaf && [dict exists $members $last_leaf]} {
+        lappend leaves $last_leaf
+      }
+
+      set ordered [list $first]
+      foreach leaf $leaves {
+        set points {}
+        foreach flop [dict get $members $leaf] {
+          lappend points [list $flop {*}[$flop getLocation]]
+        }
+        lappend ordered {*}[nearest_tour $points [[lindex $ordered end] getLocation]]
+      }
+      lappend ordered $last
+      array unset centroid
+
+      # Reconnect
+      foreach previous [lrange $flops 0 end-1] flop [lrange $flops 1 end] {
+        set successor($previous) $flop
+      }
+      foreach previous [lrange $ordered 0 end-1] flop [lrange $ordered 1 end] {
+        if {$successor($previous) eq $flop} continue
+        set input [$flop findITerm SI]
+        set old [$input getNet]
+        $input disconnect
+        incr removed [remove_idle_buffers $old]
+        $input connect [[$previous findITerm QN] getNet]
+        incr moved
+      }
+      array unset successor
+      check_chain_order $chain $ordered
+    }
+    set after [lmap total $after value [chain_measures $ordered] {expr {$total + $value}}]
+
+    set position [expr {[llength $fixed] ? [lindex $fixed end 1] + 1 : 0}]
+    foreach row $fixed {
+      lappend rows [join $row "\t"]
+    }
+    foreach flop $ordered {
+      lappend rows [join [list $chain $position flop [$flop getName]] "\t"]
+      incr position
+    }
+  }
+
+  set channel [open $order_file w]
+  puts $channel $header
+  puts $channel [join $rows "\n"]
+  close $channel
+  set dbu [$block getDbUnitsPerMicron]
+  utl::info FLW 927 [format "Scan chains by clock leaf: %d hops moved, leaf changes %d to %d, hop length %.0f to %.0f um, %d idle buffers removed." \
+    $moved [lindex $before 0] [lindex $after 0] [expr {[lindex $before 1] / double($dbu)}] \
+    [expr {[lindex $after 1] / double($dbu)}] $removed]
+}
