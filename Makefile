@@ -2,7 +2,8 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 # Run folders, named as in runs/runs.csv: main4 is the tile of the frozen
 # RTL and final the top built on its routed views. The top is signed off
-# after the ECO stage, in the copy final_eco.
+# after the ECO stage and the leakage recovery, in the copy
+# final_eco_recovered; the tile after its recovery, in main4_recovered.
 TILE_VARIANT ?= main4
 TOP_VARIANT ?= final
 
@@ -55,7 +56,7 @@ TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/mlp_tile,.lef _slow.lib _typical.li
 $(STAMP_DIR)/tile-flow: FORCE
 	STAMP_EXTRA="$(TILE_VARIANT) $(DONT_USE_CELLS)" scripts/input_stamp.sh $@ $(TILE_INPUTS)
 
-$(STAMP_DIR)/tile-views: $(STAMP_DIR)/tile-flow FORCE
+$(STAMP_DIR)/tile-views: $(STAMP_DIR)/tile-recovery FORCE
 	STAMP_EXTRA="$(TILE_CLOCK_TRANSITION)" scripts/input_stamp.sh $@ $< flow/scripts/write_abstract.tcl
 
 # The top reads the tile through its views, so their content is an input.
@@ -63,7 +64,7 @@ $(STAMP_DIR)/top-flow: $(TILE_VIEWS)/mlp_tile.lef FORCE
 	STAMP_EXTRA="$(TOP_VARIANT) $(DONT_USE_CELLS)" scripts/input_stamp.sh $@ $(TOP_INPUTS) $(TILE_VIEW_FILES)
 
 .PHONY: tile-report-placed top-report-placed tile-report-congestion top-report-congestion
-.PHONY: top-leaves tile-image top-image views tile-views top-views tile-place-views top-netlist pictures tile-eco top-eco signoff
+.PHONY: top-leaves tile-image top-image views tile-views top-views tile-place-views top-netlist pictures tile-eco top-eco tile-recover top-recover signoff
 .PHONY: all tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-finish tile-step \
   top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-step check-floorplan test clean-tile clean-top
 
@@ -180,14 +181,14 @@ $(TOP_RESULTS)/6_final.gds: $(STAMP_DIR)/top-flow
 	rm -rf $(BUILD_DIR)/mlp_top/*/asap7/mlp_top/$(TOP_VARIANT)
 	$(TOP_ORFS) finish
 
-$(TILE_VIEWS)/mlp_tile.lef: $(TILE_RESULTS)/6_final.gds $(STAMP_DIR)/tile-views
-	$(call level_views,$(TILE_RESULTS),$(TILE_VIEWS),$(TILE_ORFS),slow typical fast,mlp_tile,$(TILE_CLOCK_TRANSITION))
+$(TILE_VIEWS)/mlp_tile.lef: $(TILE_RESULTS)_recovered/6_final.gds $(STAMP_DIR)/tile-views
+	$(call level_views,$(TILE_RESULTS)_recovered,$(TILE_VIEWS),$(TILE_ORFS) FLOW_VARIANT=$(TILE_VARIANT)_recovered,slow typical fast,mlp_tile,$(TILE_CLOCK_TRANSITION))
 
-$(STAMP_DIR)/top-views: $(STAMP_DIR)/top-eco FORCE
+$(STAMP_DIR)/top-views: $(STAMP_DIR)/top-recovery FORCE
 	scripts/input_stamp.sh $@ $< flow/scripts/write_abstract.tcl
 
-$(TOP_VIEWS)/mlp_top.lef: $(TOP_RESULTS)_eco/6_final.gds $(STAMP_DIR)/top-views
-	$(call level_views,$(TOP_RESULTS)_eco,$(TOP_VIEWS),$(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT)_eco,slow fast,mlp_top)
+$(TOP_VIEWS)/mlp_top.lef: $(TOP_RESULTS)_eco_recovered/6_final.gds $(STAMP_DIR)/top-views
+	$(call level_views,$(TOP_RESULTS)_eco_recovered,$(TOP_VIEWS),$(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT)_eco_recovered,slow fast,mlp_top)
 
 tile-views: $(TILE_VIEWS)/mlp_tile.lef
 
@@ -363,6 +364,49 @@ tile-eco: $(TILE_RESULTS)_eco/6_final.gds
 
 top-eco: $(TOP_RESULTS)_eco/6_final.gds
 
+# LEAKAGE RECOVERY
+# Timing is closed with LVT and SLVT first. Then cells with setup room move
+# to a higher threshold voltage in a copy of the signed-off run
+# (VARIANT_recovered) while setup at SS and hold at SS and FF stay met in the
+# functional mode (flow/scripts/recover_leakage.tcl), and its final report
+# and GDS are made again. The swaps keep every footprint and wire. Its
+# report, 6_recover.rpt, gives the Vt mix, slack and leakage before and
+# after. The tile recovers from its routed run, the top from its ECO copy.
+# Swaps are tried in batches, largest saving first; a batch that breaks a
+# limit is undone and tried again cell by cell. The top's batches are larger
+# (about 14,000 candidates against the tile's 1,900), and its setup keeps
+# 10 ps of room, since its own flow closes with no margin and sign-off reads
+# the top's worst paths a few ps apart from the flow's timer.
+TILE_LEAKAGE_BATCH ?= 250
+TOP_LEAKAGE_BATCH ?= 1000
+TOP_LEAKAGE_SETUP_MARGIN ?= 10
+
+# $(1) run folder, $(2) ORFS call, $(3) variant, $(4) extra variables
+define level_recover
+	rm -rf $(1)_recovered $(subst /results/,/logs/,$(1))_recovered $(subst /results/,/reports/,$(1))_recovered
+	cp -r $(1) $(1)_recovered
+	$(2) FLOW_VARIANT=$(3)_recovered run RUN_SCRIPT=$(CURDIR)/flow/scripts/recover_leakage.tcl \
+	  RUN_LOG_NAME_STEM=6_recover $(4)
+	$(2) FLOW_VARIANT=$(3)_recovered do-6_report
+	$(2) FLOW_VARIANT=$(3)_recovered do-gds
+endef
+
+$(STAMP_DIR)/tile-recovery: $(STAMP_DIR)/tile-flow FORCE
+	STAMP_EXTRA="$(TILE_LEAKAGE_BATCH)" scripts/input_stamp.sh $@ $< flow/scripts/recover_leakage.tcl
+
+$(STAMP_DIR)/top-recovery: $(STAMP_DIR)/top-eco FORCE
+	STAMP_EXTRA="$(TOP_LEAKAGE_BATCH) $(TOP_LEAKAGE_SETUP_MARGIN)" scripts/input_stamp.sh $@ $< flow/scripts/recover_leakage.tcl
+
+$(TILE_RESULTS)_recovered/6_final.gds: $(TILE_RESULTS)/6_final.gds $(STAMP_DIR)/tile-recovery
+	$(call level_recover,$(TILE_RESULTS),$(TILE_ORFS),$(TILE_VARIANT),LEAKAGE_BATCH=$(TILE_LEAKAGE_BATCH))
+
+$(TOP_RESULTS)_eco_recovered/6_final.gds: $(TOP_RESULTS)_eco/6_final.gds $(STAMP_DIR)/top-recovery
+	$(call level_recover,$(TOP_RESULTS)_eco,$(TOP_ORFS),$(TOP_VARIANT)_eco,LEAKAGE_BATCH=$(TOP_LEAKAGE_BATCH) SETUP_SLACK_MARGIN=$(TOP_LEAKAGE_SETUP_MARGIN))
+
+tile-recover: $(TILE_RESULTS)_recovered/6_final.gds
+
+top-recover: $(TOP_RESULTS)_eco_recovered/6_final.gds
+
 # SIGN-OFF
 # Both levels from the RTL to GDS, their views, the sign-off runs and the
 # project's own checks. Every step runs, and the target fails at the end if
@@ -375,9 +419,9 @@ signoff:
 	$(MAKE) tile-views
 	$(MAKE) top-views
 	failed=0; \
-	signoff run signoff/mlp_tile.toml -D run=$(TILE_VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
-	signoff run signoff/mlp_top.toml -D run=$(TOP_VARIANT)_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
-	TILE_VARIANT=$(TILE_VARIANT) TOP_VARIANT=$(TOP_VARIANT)_eco scripts/own_checks.sh || failed=1; \
+	signoff run signoff/mlp_tile.toml -D run=$(TILE_VARIANT)_recovered -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/mlp_top.toml -D run=$(TOP_VARIANT)_eco_recovered -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	TILE_VARIANT=$(TILE_VARIANT)_recovered TOP_VARIANT=$(TOP_VARIANT)_eco_recovered scripts/own_checks.sh || failed=1; \
 	exit $$failed
 
 clean-tile:

@@ -4,8 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=${TMPDIR:-/tmp}
 
-TILE_VARIANT=${TILE_VARIANT:-main4}
-TOP_VARIANT=${TOP_VARIANT:-final_eco}
+TILE_VARIANT=${TILE_VARIANT:-main4_recovered}
+TOP_VARIANT=${TOP_VARIANT:-final_eco_recovered}
 TILE_RUN=build/flow/mlp_tile/results/asap7/mlp_tile/$TILE_VARIANT
 TOP_RUN=build/flow/mlp_top/results/asap7/mlp_top/$TOP_VARIANT
 TILE_SIGNOFF=build/signoff/mlp_tile

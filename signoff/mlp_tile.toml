@@ -3,7 +3,7 @@ design = "designs/mlp_tile.json"
 
 # The flow's run folder (TILE_VARIANT of the Makefile).
 [vars]
-run = "main4"
+run = "main4_recovered"
 
 [files]
 synth = "build/flow/mlp_tile/results/asap7/mlp_tile/$run/1_2_yosys.v"

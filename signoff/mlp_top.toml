@@ -10,7 +10,7 @@ related_clocks = [["clk", "aclk"]]
 # placed tile with -D tile_views=build/views/mlp_tile_placed.
 [vars]
 tile_views = "build/views/mlp_tile"
-run = "final_eco"
+run = "final_eco_recovered"
 
 # The run folder that is signed off: the ECO copy of TOP_VARIANT of the
 # Makefile.
