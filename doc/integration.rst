@@ -69,6 +69,18 @@ Clocks
   tree treats both pins as sinks with the insertion delays of the block's
   Liberty views, which are balanced to each other inside the block.
 - For scan shift both clocks run at 100 MHz, with ``scan_en`` high.
+- The block's own Liberty views are written with an ideal clock edge at its
+  pins.
+
+Inside the block, each tile's ``clk`` is driven by a BUFx4_ASAP7_75t_L tap of
+the top's tree. The tile's views are written for that driver, with the
+transition at the pin taken as 38.7 ps rising and 34.0 ps falling at SS,
+26.6 and 24.5 ps at TT and 20.4 and 19.4 ps at FF (the means over the tiles
+so driven in run ``top-final_eco``) and no driving cell. Their clock tree
+paths then lie 2 to 3 ps above the mean arrival of the tile's registers
+(204.7 against 202.0 ps at SS). A slower edge delays the tile's registers.
+Behind a BUFx2 delay buffer, at 74 ps of transition at SS, they arrive about
+7 ps later than the view gives.
 
 
 Resets
@@ -135,9 +147,11 @@ are part of the block's hierarchy and are delivered for reference.
      - Timing models at the SS and FF corners, written from the routed
        level, one corner at a time
    * - Vt report
-     - Share of SLVT, LVT and RVT cells at each level, from
-       ``scripts/vt_mix.tcl`` in ``make signoff``. No leakage recovery has
-       been run.
+     - Cell count, area share and leakage of SLVT, LVT and RVT cells at each
+       level before and after the leakage recovery, from the recovery
+       stage's report (``6_recover.rpt`` of the ``_recovered`` run), and the
+       mix of the routed database from ``scripts/vt_mix.tcl`` in
+       ``make signoff``
 
 Timing and power figures that involve the SRAMs rest on the kit's abstract
 SRAM model and are estimates.
@@ -149,6 +163,7 @@ Open items
 - The top's whole sign-off run and its open items are in the README and in
   ``signoff/pending``. Hand-off goes from the best routed database, and the
   README states that the block is not signed off.
-- The top's clock tree leaves about 120 ps of spread between its registers at
-  SS (run ``top-final``), so the chip should not rely on skew inside the block
-  beyond what the Liberty views give.
+- The top's clock tree left about 120 ps of spread between its registers at
+  SS in run ``top-final``, and 38.7 ps with the planned tree of run
+  ``top-close3``. The chip should not rely on skew inside the block beyond
+  what the Liberty views give.
