@@ -345,6 +345,7 @@ The faults found are all minor and concern the documents and the checks.
      - The lockstep assertion cannot fire under legal stimulus, so it has
        not been seen to fail.
      - minor
-     - Open. A planted fault that holds one band's stall copy for an extra
-       edge would show it.
-     - not yet covered
+     - A planted fault (``tests/faults/tile_out_of_step.patch``) loses
+       tile 0's readout marker on its way to the result unit. The
+       assertion then fails every bench run.
+     - ``signoff run --only faults`` at the top, bench fails on the fault

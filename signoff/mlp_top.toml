@@ -101,6 +101,13 @@ patch = "tests/faults/result_valid_without_reset.patch"
 command = "scripts/reset_x_check.sh"
 says = "XCHECK FAIL"
 
+# The result FIFO writes on the marker of one tile and relies on the tiles'
+# lockstep, which result_unit asserts in every bench run. A tile whose
+# marker is lost must fail the bench.
+[[fault]]
+patch = "tests/faults/tile_out_of_step.patch"
+fails = "bench"
+
 # The slave answers only OKAY (00) and SLVERR (10), so bit 0 of both
 # response fields is tied low.
 [[allow]]
