@@ -51,13 +51,14 @@ FLOW_SCRIPTS := $(addprefix flow/scripts/,clock_balance.tcl clock_trunk.tcl edge
   floorplan_size.tcl post_cts.tcl pre_cts.tcl repair_placed.tcl scan_chains.tcl scan_replace.tcl)
 TILE_INPUTS := $(TILE_RTL) constraints/mlp_tile.sdc $(sort $(wildcard flow/mlp_tile/*)) $(FLOW_SCRIPTS)
 TOP_INPUTS := $(RTL_FILES) constraints/mlp_top.sdc $(sort $(wildcard flow/mlp_top/*)) $(FLOW_SCRIPTS)
+VIEW_SCRIPTS := $(addprefix flow/scripts/,write_abstract.tcl clock_port_transition.tcl write_handoff.tcl) scripts/vt_mix.tcl
 TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/mlp_tile,.lef _slow.lib _typical.lib _fast.lib)
 
 $(STAMP_DIR)/tile-flow: FORCE
 	STAMP_EXTRA="$(TILE_VARIANT) $(DONT_USE_CELLS)" scripts/input_stamp.sh $@ $(TILE_INPUTS)
 
 $(STAMP_DIR)/tile-views: $(STAMP_DIR)/tile-recovery FORCE
-	STAMP_EXTRA="$(TILE_CLOCK_TRANSITION)" scripts/input_stamp.sh $@ $< flow/scripts/write_abstract.tcl
+	STAMP_EXTRA="$(TILE_CLOCK_TRANSITION)" scripts/input_stamp.sh $@ $< $(VIEW_SCRIPTS)
 
 # The top reads the tile through its views, so their content is an input.
 $(STAMP_DIR)/top-flow: $(TILE_VIEWS)/mlp_tile.lef FORCE
@@ -145,32 +146,52 @@ top-step:
 	$(TOP_ORFS) $(STEP)
 
 # HAND-OFF VIEWS
-# GDS, LEF, netlist, SPEF, SDC and Liberty of each routed level, in
+# GDS, LEF, netlists, SPEF, SDC and Liberty of each routed level, in
 # build/views/LEVEL. Each Liberty view is written in a session with its
-# corner alone, from the constraints without a driving cell.
+# corner alone, from the constraints without a driving cell, and each mode's
+# SDC in a session of its own. The kit has one set of extraction rules, so
+# one extraction serves every corner and is copied under each corner's name.
 
 # CLOCK AT THE TILE
 # Each tile's clk is driven by a BUFx4_ASAP7_75t_L tap of the top's tree.
 # The tile's views are written with the mean transition at the seven tiles
 # so driven in run top-final_eco, rise then fall in ps, so that their clock
 # tree paths and arcs are the tile's own as placed in the top. The top's
-# views keep an ideal clock edge.
+# clock ports get the transition that the SDC's driving cell gives them at
+# each corner, measured first by flow/scripts/clock_port_transition.tcl.
 TILE_CLOCK_TRANSITION := slow {38.7 34.0} typical {26.6 24.5} fast {20.4 19.4}
 
+# $(1) run folder, $(2) views folder, $(3) ORFS call, $(4) corners,
+# $(5) level, $(6) clock transitions given, $(7) 1 to measure them instead
 define level_views
 	mkdir -p $(2)
 	for corner in $(4); do \
+	  transition_file=; \
+	  if [ "$(7)" = 1 ]; then \
+	    transition_file=$(1)/clock_transition_$$corner.txt; \
+	    $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_port_transition.tcl \
+	      RUN_LOG_NAME_STEM=clock_transition_$$corner ABSTRACT_CORNER=$$corner \
+	      ABSTRACT_SOURCE=6_final CLOCK_TRANSITION_FILE=$$transition_file || exit 1; \
+	  fi; \
 	  $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner ABSTRACT_CORNER=$$corner \
-	    ABSTRACT_SOURCE=6_final ABSTRACT_VIEW=1 ABSTRACT_CLOCK_TRANSITION='$(6)' || exit 1; \
+	    ABSTRACT_SOURCE=6_final ABSTRACT_VIEW=1 ABSTRACT_CLOCK_TRANSITION='$(6)' \
+	    CLOCK_TRANSITION_FILE=$$transition_file || exit 1; \
 	  cp $(1)/$(5)_$$corner.lib $(2)/$(5)_$$corner.lib; \
+	  cp $(1)/6_final.spef $(2)/$(5)_$$corner.spef; \
+	done
+	for mode in func shift; do \
+	  $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_handoff.tcl \
+	    RUN_LOG_NAME_STEM=handoff_$$mode HANDOFF_MODE=$$mode HANDOFF_DIR=$(2) || exit 1; \
 	done
 	cp $(1)/$(5).lef $(2)/$(5).lef
 	cp $(1)/6_final.gds $(2)/$(5).gds
 	cp $(1)/6_final.v $(2)/$(5).v
-	cp $(1)/6_final.spef $(2)/$(5).spef
-	cp $(1)/6_final.sdc $(2)/$(5).sdc
 	cp $(1)/scan_chains.tsv $(2)/$(5)_scan_chains.tsv
+	{ echo "Vt report of $(5), run $(notdir $(1)), commit $$(git rev-parse --short HEAD)"; echo; \
+	  cat $(subst /results/,/reports/,$(1))/6_recover.rpt; echo; \
+	  VT_ODB=$(1)/6_final.odb openroad -exit -no_init scripts/vt_mix.tcl 2>&1 | grep '^VT'; } > $(2)/$(5)_vt.rpt
+	grep -q '^VT PASS' $(2)/$(5)_vt.rpt
 endef
 
 $(TILE_RESULTS)/6_final.gds: $(STAMP_DIR)/tile-flow
@@ -182,13 +203,13 @@ $(TOP_RESULTS)/6_final.gds: $(STAMP_DIR)/top-flow
 	$(TOP_ORFS) finish
 
 $(TILE_VIEWS)/mlp_tile.lef: $(TILE_RESULTS)_recovered/6_final.gds $(STAMP_DIR)/tile-views
-	$(call level_views,$(TILE_RESULTS)_recovered,$(TILE_VIEWS),$(TILE_ORFS) FLOW_VARIANT=$(TILE_VARIANT)_recovered,slow typical fast,mlp_tile,$(TILE_CLOCK_TRANSITION))
+	$(call level_views,$(TILE_RESULTS)_recovered,$(TILE_VIEWS),$(TILE_ORFS) FLOW_VARIANT=$(TILE_VARIANT)_recovered,slow typical fast,mlp_tile,$(TILE_CLOCK_TRANSITION),)
 
 $(STAMP_DIR)/top-views: $(STAMP_DIR)/top-recovery FORCE
-	scripts/input_stamp.sh $@ $< flow/scripts/write_abstract.tcl
+	scripts/input_stamp.sh $@ $< $(VIEW_SCRIPTS)
 
 $(TOP_VIEWS)/mlp_top.lef: $(TOP_RESULTS)_eco_recovered/6_final.gds $(STAMP_DIR)/top-views
-	$(call level_views,$(TOP_RESULTS)_eco_recovered,$(TOP_VIEWS),$(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT)_eco_recovered,slow fast,mlp_top)
+	$(call level_views,$(TOP_RESULTS)_eco_recovered,$(TOP_VIEWS),$(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT)_eco_recovered,slow typical fast,mlp_top,,1)
 
 tile-views: $(TILE_VIEWS)/mlp_tile.lef
 

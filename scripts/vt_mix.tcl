@@ -46,6 +46,7 @@ if {$rvt < $rvt_min} {
   set failed 1
 }
 if {!$failed} {
+  puts [format "VT bounds: SLVT at most %.0f%%, RVT at least %.0f%%" $slvt_max $rvt_min]
   puts "VT PASS"
 }
 exit $failed

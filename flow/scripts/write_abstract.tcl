@@ -33,23 +33,46 @@ set_clock_latency -source 0 [all_clocks]
 # CLOCK TRANSITION
 # write_timing_model starts every arc and clock tree path from a clock port's
 # transition, and would add a driving cell's own delay to them as well. The
-# ports therefore get the transition that the parent's tree delivers, from
-# ABSTRACT_CLOCK_TRANSITION (corner, then rise and fall in ps, as in
-# "slow {38.7 34.0} fast {20.4 19.4}"). Without it they are ideal.
+# ports therefore get the transition that the parent delivers, either from
+# ABSTRACT_CLOCK_TRANSITION (corner, then rise and fall in ps for every
+# clock port, as in "slow {38.7 34.0} fast {20.4 19.4}") or from
+# CLOCK_TRANSITION_FILE (port, rise and fall a line, measured at this corner
+# by clock_port_transition.tcl). Without either they are ideal.
+set transitions {}
 if {[info exists ::env(ABSTRACT_CLOCK_TRANSITION)] && $::env(ABSTRACT_CLOCK_TRANSITION) ne ""} {
-  set transitions $::env(ABSTRACT_CLOCK_TRANSITION)
-  if {![dict exists $transitions $corner] || [llength [dict get $transitions $corner]] != 2} {
-    error "ABSTRACT_CLOCK_TRANSITION has no rise and fall for the $corner corner: $transitions"
+  set given $::env(ABSTRACT_CLOCK_TRANSITION)
+  if {![dict exists $given $corner] || [llength [dict get $given $corner]] != 2} {
+    error "ABSTRACT_CLOCK_TRANSITION has no rise and fall for the $corner corner: $given"
   }
-  lassign [dict get $transitions $corner] rise fall
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-      set port [get_ports [get_full_name $source]]
-      set_input_transition -rise $rise $port
-      set_input_transition -fall $fall $port
-      puts "Clock port [get_full_name $port]: $rise ps rise, $fall ps fall at the $corner corner."
+      dict set transitions [get_full_name $source] [dict get $given $corner]
     }
   }
+}
+if {[info exists ::env(CLOCK_TRANSITION_FILE)] && $::env(CLOCK_TRANSITION_FILE) ne ""} {
+  set file [open $::env(CLOCK_TRANSITION_FILE)]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {[llength $line] != 3 || ![string is double [lindex $line 1]] || ![string is double [lindex $line 2]]} {
+      error "Unreadable line in $::env(CLOCK_TRANSITION_FILE): $line"
+    }
+    dict set transitions [lindex $line 0] [lrange $line 1 2]
+  }
+  close $file
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {![dict exists $transitions [get_full_name $source]]} {
+        error "$::env(CLOCK_TRANSITION_FILE) gives no transition for clock port [get_full_name $source]."
+      }
+    }
+  }
+}
+dict for {name pair} $transitions {
+  lassign $pair rise fall
+  set port [get_ports $name]
+  set_input_transition -rise $rise $port
+  set_input_transition -fall $fall $port
+  puts "Clock port $name: $rise ps rise, $fall ps fall at the $corner corner."
 }
 
 # VIEWS
