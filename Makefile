@@ -65,7 +65,7 @@ $(STAMP_DIR)/top-flow: $(TILE_VIEWS)/mlp_tile.lef FORCE
 	STAMP_EXTRA="$(TOP_VARIANT) $(DONT_USE_CELLS)" scripts/input_stamp.sh $@ $(TOP_INPUTS) $(TILE_VIEW_FILES)
 
 .PHONY: tile-report-placed top-report-placed tile-report-congestion top-report-congestion
-.PHONY: top-leaves tile-image top-image views tile-views top-views tile-place-views top-netlist pictures tile-eco top-eco tile-recover top-recover signoff
+.PHONY: top-leaves tile-image top-image views tile-views top-views tile-place-views top-netlist pictures tile-eco top-eco tile-recover top-recover views-check signoff
 .PHONY: all tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-finish tile-step \
   top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-step check-floorplan test clean-tile clean-top
 
@@ -216,6 +216,13 @@ tile-views: $(TILE_VIEWS)/mlp_tile.lef
 top-views: $(TOP_VIEWS)/mlp_top.lef
 
 views: tile-views top-views
+
+# VIEW READ-BACK
+# Each level's LEF, Liberty and netlist read back in a fresh session against
+# its pin plan and its sign-off run (scripts/read_views.tcl). It needs the
+# views and both levels' sign-off reports in build/signoff.
+views-check:
+	scripts/read_views.sh mlp_tile mlp_top
 
 # PICTURES
 # A DEF of the stage drawn by klayout with the platform's technology and
@@ -443,6 +450,8 @@ signoff:
 	signoff run signoff/mlp_tile.toml -D run=$(TILE_VARIANT)_recovered -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	signoff run signoff/mlp_top.toml -D run=$(TOP_VARIANT)_eco_recovered -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	TILE_VARIANT=$(TILE_VARIANT)_recovered TOP_VARIANT=$(TOP_VARIANT)_eco_recovered scripts/own_checks.sh || failed=1; \
+	scripts/read_views.sh mlp_tile mlp_top || failed=1; \
+	python3 -m pytest tests/test_read_views.py -q || failed=1; \
 	exit $$failed
 
 clean-tile:

@@ -49,7 +49,7 @@ top_function() {
 own_checks() {
   renice -n 10 -p "$BASHPID" > /dev/null
   run_check tile_function signoff run signoff/mlp_tile.toml --only lock,design,bench,mutants,coverage -j "$tile_jobs" --out build/signoff/mlp_tile.function
-  run_check model_and_own_checks python3 -m pytest model tests -q
+  run_check model_and_own_checks env VIEWS_NOT_BUILT=1 python3 -m pytest model tests -q -rs
   run_check reset_x_check scripts/reset_x_check.sh
 }
 
