@@ -244,7 +244,7 @@ tile-image:
 	$(call layout_image,$(TILE_RESULTS),$(BUILD_DIR)/mlp_tile/reports/asap7/mlp_tile/$(TILE_VARIANT),,1100,330,M1 M2 M3)
 
 # TOP_IMAGE_RUN names another top run folder to draw.
-TOP_IMAGE_RUN ?= $(TOP_VARIANT)_eco
+TOP_IMAGE_RUN ?= $(TOP_VARIANT)_eco_recovered
 
 top-image:
 	$(call layout_image,$(BUILD_DIR)/mlp_top/results/asap7/mlp_top/$(TOP_IMAGE_RUN),$(BUILD_DIR)/mlp_top/reports/asap7/mlp_top/$(TOP_IMAGE_RUN),$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/mlp_tile.lef,450,1100,M1 M2 M3 M4)

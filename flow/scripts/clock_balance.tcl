@@ -280,9 +280,13 @@ foreach pass {1 2} {
 }
 
 # ROUTING OF THE TRUNK
-# Trunk and group nets get twice the width and spacing, and clock nets that
-# drive no register keep to CTS_TRUNK_LAYERS, where the estimate puts them.
-create_ndr -name clock_trunk -spacing $::env(CTS_TRUNK_NDR_LAYERS) -width $::env(CTS_TRUNK_NDR_LAYERS)
+# Trunk and group nets get wider spacing, and clock nets that drive no
+# register keep to CTS_TRUNK_LAYERS, where the estimate puts them. Their
+# width stays the layer's own: ASAP7's width tables allow no double width on
+# M4 to M7, and such wires broke the rectangle-only rule wherever they met a
+# via (435 of the 437 router markers of run top-final at 9d297bf after ten
+# iterations).
+create_ndr -name clock_trunk -spacing $::env(CTS_TRUNK_NDR_SPACING)
 foreach net $::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

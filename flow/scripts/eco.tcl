@@ -3,9 +3,6 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 # The flow's stages each bar these cells; without this, slew repair chose
 # HB1xp67 for a 28 fF load (652 ps of slew) in a trial on run final.
 set_dont_use $::env(DONT_USE_CELLS)
-set ::clock_tree_built 1
-source $::env(LEVEL_SDC)
-set_propagated_clock [all_clocks]
 
 # PARASITICS
 # The run's own extraction. extract_parasitics would drop the wires' patches
@@ -15,6 +12,13 @@ set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+
+# CONSTRAINTS
+# The port budgets count from the registers' mean arrival, so the SDC is
+# read after the parasitics, as sign-off reads it.
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
