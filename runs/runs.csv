@@ -65,3 +65,7 @@ top-final_eco,mlp_top,ecfd07d,eco round 2,-3.0,-3.0,+8.7,0,0,,"215 nets of the v
 top-final_eco,mlp_top,ecfd07d,eco round 3,-5.2,-5.2,+10.1,0,0,,"nothing to swap or split; 16 hold buffers and 33 nets rerouted took setup from -3.0 to -5.2 ps (g_tile[7] result_valid to g_entry[0]'s entry gate)"
 top-final_eco,mlp_top,ecfd07d,sign-off,-5.2,,+10.1 (FF),0,0,4522,"whole run in make signoff with --record: SIGNOFF FAIL, 26 checks pass, slack fails on 1 setup endpoint at SS (-5.19 ps), equiv and rtl open on tool rows; hold +11.3/+15.5/+10.1 ps, port skew 37.2 ps, clock slew 45.0 ps, DRC 1666 s, LVS, 559,896 um, 133.2 mW, IR 1.49%; the tile's run SIGNOFF PASS"
 top-final_eco,mlp_top,85dd5ca,sign-off,-5.2,,+10.1 (FF),0,0,4522,"make signoff again in the same clean clone after the pending setup row was added (no stage made again): tile SIGNOFF PASS, top SIGNOFF OPEN, 26 checks pass, open slack (the pending setup row), equiv and rtl (tool rows); figures unchanged"
+tile-main4,mlp_tile,9d297bf,route,+15.5,0,+9.3,0,0,,"first clean build: make signoff in a clean clone with an empty build folder at 14 threads; grt +15.0 ps, router markers 3902, 518, 282, 0; every figure of the recovery report equal to the earlier main4 at 8 threads; GDS to views in 31 min"
+tile-main4_recovered,mlp_tile,9d297bf,sign-off,+15.0,,+11.2 (FF),0,0,2597,"whole signoff run on a copy of the first clean build's recovered tile in another folder, at -j 1 (the build itself was stopped before its sign-off runs): SIGNOFF PASS, 27 checks pass, 7.92 mW; recovery SLVT 16.2 to 5.2%, RVT 69.2 to 76.4%, leakage at TT 45.13 to 20.56 uW"
+top-final,mlp_top,9d297bf,grt,+6.0,0,+13.5,0,,,"first clean build: placement as close1 to close3, planned tree with chains by leaf: clk spread 38.7 ps at SS and 45.9 ps at FF, aclk 6.3 ps; 827 hold buffers after the tree (RSZ-0064 left some under the margin), 438 at grt; no overflow, 13.7% of the routing resource used"
+top-final,mlp_top,9d297bf,route,,,,0,437,,"stopped after ten iterations of detailed route (11381, 2254, 1659, 878, 729, 615, 566, 533, 488, 464, 437 markers; about 2 min an iteration after the first 13): 435 of 437 rectangle-only markers on the trunk's double-width wires (M5 376, M4 58, M6 3), which the layers' width tables forbid; the trunk's rule keeps double spacing only from 4e9313b"

@@ -45,7 +45,7 @@ Fixes
   runs down the spine to one tap per band, a second trunk ends beside the
   eight tile clock pins, register groups of at most 160 within 60 um get
   roots of their own, and the trunk is routed on M4 to M7 at double width
-  and spacing. Delay buffers then balance the groups, with each tile's
+  and spacing (double spacing alone from 4e9313b, see below). Delay buffers then balance the groups, with each tile's
   insertion read from its view.
 - The chains enter each tile straight from ``scan_in`` and run from the
   tile's ``scan_out`` through the band beside it to ``scan_out`` (441a23a).
@@ -220,5 +220,19 @@ What failed or went unchecked
 - ``top-close3``'s detailed route converged slowly: 11,381 violations after
   the first pass, then 2,254, 1,659 and 878, and still 298 after about
   forty minutes at 10 threads, when its machine was shut down and the run
-  was lost with its work area. Its cause was not analysed. The next top run
-  is the one of ``make signoff`` from an empty build folder at 9d297bf.
+  was lost with its work area.
+- The first clean build (``make signoff`` from an empty build folder at
+  9d297bf, 14 threads) repeated ``top-close3`` exactly up to the first
+  passes of detailed route (11,381, 2,254 and 1,659 markers). Its router
+  report after ten iterations named the cause: 435 of the 437 markers were
+  rectangle-only markers on the trunk and group nets, 376 of them on M5.
+  ASAP7's width tables allow 0.024 um or 0.12 um and more on M4 and M5, and
+  0.032 um or 0.16 um and more on M6 and M7, so a wire of twice the width
+  is never legal there. The build was stopped, and from 4e9313b the rule
+  keeps the layer's width with twice the spacing.
+
+::
+
+   violation type: Rect Only
+   	srcs: net:clock_gate_u_result_unit_u_output_gate_n_s_s_net
+   	bbox = (24.9600, 257.6160) - (24.9840, 257.6430) on Layer M5
