@@ -4,110 +4,116 @@ Kedah-MLP
 Kedah-MLP is the machine-learning block of an AI-class FPGA, built in ASAP7 at
 1.125 GHz (889 ps at SS, 0.63 V, 100 C). Eight hardened tiles (`mlp_tile`),
 each with four fracturable 24x24 multipliers, an adder tree and a 64-bit
-accumulator, sit under a top level (`mlp_top`) that holds fifteen 128x64
-two-port SRAMs, the address generators, the fill and result streams and an
-AXI4-Lite register interface. The block retires 96 int8 multiply-accumulates
-per cycle.
+accumulator, sit in one column under a top level (`mlp_top`) that holds
+fifteen 128x64 two-port SRAMs, the address generators, the fill and result
+streams and an AXI4-Lite register interface. The block retires 96 int8
+multiply-accumulates per cycle.
 
-![mlp_top placed](runs/images/mlp_top.png)
+![mlp_top routed](runs/images/mlp_top_routed.png)
 
-The picture shows the placed top (run `top-final`): the SRAMs in two
-sub-columns of the west spine, the eight tiles in one column east of it, and
-the top's own cells in green. `make pictures` draws it from the run database,
-and `make top-image` and `make tile-image` draw the routed levels
-(`runs/images/mlp_top_routed.png` of `top-final_eco`,
-`runs/images/mlp_tile_routed.png` of `tile-main4`).
+The routed top of run `top-final` in the clean build at 4e9313b, before its
+ECO stage (`make top-image`): the eight tiles in a column, the weight SRAMs
+(W0 to W11) and activation SRAMs (A12 to A14) in the west spine, the top's
+own cells in grey and its signal wires by layer.
 
-The tile is **signed off**: its whole sign-off run (`tile-main4`) ends
-SIGNOFF PASS, and did again when `make signoff` rebuilt it from a clean clone.
-The block as a whole is **not signed off**. The top (`top-final`, judged
-after the ECO stage as `top-final_eco`) is routed to GDS with no router
-violation, and `make signoff` made it from a clean clone of ecfd07d with
-the committed ECO script (`runs/top_eco.rst`). Its whole sign-off run
-misses setup at SS by 5.2 ps on one endpoint, tile 7's `result_valid` to a
-result FIFO entry gate, listed in `signoff/pending`; slew, clocks, hold,
-DRC and LVS pass, and `equiv` and `rtl` stay open on `tool:` rows (see
-"Open items"); the whole run ends SIGNOFF OPEN. An earlier top whose ECO
-rounds were run partly by hand, `top-final_eco_trial2`, passed that path at
-+4.0 ps and ended SIGNOFF OPEN on the `tool:` rows alone, but `make` does
-not reproduce it.
+Status
+------
 
-RTL freeze
-----------
+The tile is **signed off**. Its whole sign-off run ends SIGNOFF PASS on the
+recovered tile of the first clean build at 9d297bf (`tile-main4_recovered`),
+which is identical to the earlier `tile-main4` before recovery.
 
-The RTL is frozen at commit 1f7362d. Later changes to it go through an ECO.
-The sizes below are computed by `scripts/utilization.tcl` from the frozen
-netlist (`1_synth.odb` of runs `tile-main4` and `top-final`) at the
-specification's starting utilization, counting the SRAMs and tiles in the top.
+The block as a whole is **not signed off yet**. The closure work fixed the
+causes of the top's last misses in the RTL, the tile's views, the top's clock
+tree and the scan order (`runs/top_closure.rst`). The first `make signoff`
+from an empty build folder (9d297bf, 14 threads) was stopped in the top's
+detailed route: the clock trunk's double-width wires broke the layers'
+rectangle-only rule. With double spacing alone (4e9313b) the second clean
+build routed the top in seven iterations with no marker left, and its ECO
+stage, recovery, views and sign-off runs follow in `runs/clean_build.rst`.
+The last whole sign-off run of a top, `top-final_eco` at ecfd07d before the
+closure work, ended SIGNOFF OPEN (`runs/history.md`).
 
-| Level | Netlist | Utilization | Core (um) | Die (um) | Width over height |
-|---|---|---|---|---|---|
-| `mlp_tile` | 17,882 cells, 2,317 um2 | 58% | 119.34 x 33.48 (3,996 um2) | 121.50 x 35.64 | 3.57 |
-| `mlp_top` | 18,700 cells, 2,691 um2, 8 tiles and 15 SRAMs (40,224 um2) | 52% | 181.66 x 454.41 (82,546 um2) | 185.98 x 458.73 | 0.40 (1:2.5) |
-
-The flow sizes each core from its scan netlist, which is a little larger:
-the runs have a tile of 124.4 x 36.2 um and a top of 186.9 x 460.9 um.
+The specification, with its floorplan, clocking and budgets, is
+`doc/plan.rst`; the ports and registers are specified in
+`doc/interface.rst`, the review of the plan is `doc/design_review.rst` and
+the notes for chip integration are `doc/integration.rst`. The runs are
+recorded in `runs/`, the clean build in `runs/clean_build.rst`, the closure
+work in `runs/top_closure.rst` and the status before it in
+`runs/history.md`.
 
 Targets and results
 -------------------
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| int8 throughput | 96 MAC per cycle | 96 | top bench, `test=workload` | 1f7362d |
-| Read address to accumulator | at most 12 cycles | 10 | top bench, measured at the ports | 1f7362d |
-| Bench, top and tile | pass | 12 of 12 and 8 of 8 runs pass | `signoff run --only lock,design,bench`, whole tile run | 1f7362d |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 100% and 100% | `--only mutants` | 1f7362d |
-| Mutants caught, tile | 26 of 30, 14 of 20 control | pass (survivor 17 in `mlp_tile.sv`, a constant bit in the reset term of `partial_pass_first`) | whole tile run | f8f2f2f |
-| Coverage, both levels | 90% lines and branches | 100% and 100% | `--only coverage` | 1f7362d |
-| Tile size | about 24,000 cells | 17,882 cells, 2,317 um2 at synthesis (26% under) | `tile-main4`, `runs/synthesis_size.rst` | f8f2f2f |
-| Top size (own logic) | about 14,000 cells | 18,700 cells at synthesis (34% over) | `top-final` | 1f7362d |
-| Setup at SS, tile | 0 ps | +15.5 ps | whole sign-off run of `tile-main4` | 11f2c83 |
-| Hold at every corner, tile | 0 ps | +11.4 ps | whole sign-off run of `tile-main4` | 11f2c83 |
-| Power, tile | within the static IR limit | 8.07 mW on the tile bench | whole sign-off run of `tile-main4` | 11f2c83 |
-| Clock skew at SS, top | no limit beyond the port checks | 118.3 ps over the top's `clk` registers (496.0 to 614.3 ps) after the tree; flat timing of the routed `top-final` reads 211.6 ps over all registers, tiles included | `top-final`, after the tree and `scripts/flat_timing.sh` | a94431b |
-| Clock slew at TT, top | at most 60 ps at register clock pins | 45.0 ps (run `top-final`: 191.5 ps at 32 pins, before the ECO stage's buffers for far register groups) | whole sign-off run of `top-final_eco` in `make signoff` | ecfd07d |
-| Port-register skew, top | within 44.45 ps of the mean | 37.2 ps at SS; 81.0 ps before the ECO's clock stage | whole sign-off run of `top-final_eco` in `make signoff` | ecfd07d |
-| Data slew, top | at most 320 ps | none over at any corner; 43 pins over in the flow's report before the long-wire splits of the first timing round | whole sign-off run of `top-final_eco` in `make signoff` | ecfd07d |
-| Outline | tile at 58%, top at 52%, top about 1:2.5 | tile 124.4 x 36.2 um, top 186.9 x 460.9 um (1:2.47) | `tile-main4`, `top-final` | 1f7362d |
-| Vt mix per level | SLVT at most 32%, RVT at least 30% | tile 16.2% SLVT and 69.2% RVT; top 5.9% SLVT and 62.4% RVT after the ECO stage, both routed | `scripts/vt_mix.tcl` on `tile-main4` and `top-final_eco`, in `make signoff` | ecfd07d |
-| Scan shift | every chain shifts | tile: 2 chains of 610 flops pass; top: 17 chains pass, 16 through the tiles | `scripts/scan_shift_check.py` on `tile-main4` and `top-final_eco`, in `make signoff` | ecfd07d |
-| Sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, 26 checks (27 in the clean rebuild, which also ran `record`) | whole `signoff run` of `tile-main4`, `runs/signoff.csv` | 11f2c83, rebuilt at a94431b |
-| `make signoff` from a clean clone | runs end to end | ran in 3 h 55 min at 8 threads in a clean clone of ecfd07d whose build held the tile and top runs with matching digests: ECO stage, views, tile SIGNOFF PASS, top SIGNOFF FAIL on the setup miss, own checks 9 of 10 (flat timing fails); run again at 85dd5ca with the pending setup row: tile PASS, top SIGNOFF OPEN; a clean clone with an empty build rebuilt the tile and the top to GDS identical apart from dates | clean clones of ecfd07d and 85dd5ca | ecfd07d |
-| Setup at SS, top | 0 ps | -5.2 ps on 1 endpoint (`g_tile[7]`'s `result_valid` to `g_entry[0]`'s entry gate), pending; +154.3 ps at TT, +218.9 ps at FF; -36.1 ps before the ECO stage; +4.0 ps in the hand-made `top-final_eco_trial2` | whole sign-off run of `top-final_eco` in `make signoff` | ecfd07d |
-| Hold at every corner, top | 0 ps | +11.3 ps at SS, +15.5 ps at TT, +10.1 ps at FF; -14.6 ps at FF on 195 endpoints before the ECO stage | whole sign-off run of `top-final_eco` in `make signoff` | ecfd07d |
-| Static IR drop, top | at most 2% (3% with the tile) | 1.49% (10.4 mV), fed over its M9 straps | whole sign-off run of `top-final_eco` in `make signoff` | ecfd07d |
-| Power, top | 2 mW per SRAM assumed | 133.2 mW with eight tiles and fifteen SRAMs | whole sign-off run of `top-final_eco` in `make signoff` | ecfd07d |
-| Routing, top | 0 violations, signals to M7, M8 and M9 for power | 0 router violations, DRC clean, 559,896 um of wire, none on M8 or M9 | `top-final_eco`, sign-off's `routing` and `drc` in `make signoff` | ecfd07d |
-| Flat timing across the hierarchy | met | setup -17.7 ps at SS (TNS -49.6 ps; tile 7's `result_valid` to the result FIFO's entry gates, and -9.3 ps from `u_control_regs.precision[1]` into tile 6), hold met (+11.3 ps at SS, +7.5 ps at FF) (func mode) | `scripts/flat_timing.sh` on the sign-off runs' netlists and parasitics of `top-final_eco`, in `make signoff` | ecfd07d |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, including electrical, clocks, DRC, LVS, routing, structure, power, IR, bench, mutants, gate simulation, levels and faults; open: slack (the pending setup miss of -5.2 ps), equiv and rtl (`tool:` rows); the first run, before the setup row was added, ended SIGNOFF FAIL on that miss; `top-final_eco_trial2`, made by hand, ended SIGNOFF OPEN on the `tool:` rows alone | whole `signoff run` of `top-final_eco` with `--record` in `make signoff`, `runs/signoff.csv` | 85dd5ca |
+| int8 throughput | 96 MAC per cycle | 96 | top bench, `test=workload` | 46d57c8 |
+| Read address to accumulator | at most 12 cycles | 10 | top bench, measured at the ports | 46d57c8 |
+| Bench, coverage, mutants, top | pass, 90%, 26 of 30 and 14 of 20 | 16 of 16 runs, 100% lines and branches, 30 of 30 and 20 of 20 | `signoff run --only lock,design,bench,mutants,coverage` | 46d57c8 |
+| Bench, coverage, mutants, tile | pass, 90%, 26 of 30 and 14 of 20 | 11 of 11 runs, 100%, 29 of 30 and 20 of 20 (survivor 17 proved equivalent with `scan_en` low) | whole tile run, and `tests/equivalent_mutants/prove.sh` | d298ab1 |
+| Die area, tile | at most 4,550 um2 | 4,501.4 um2 (124.4 x 36.2 um) | `tile-main4` | 9d297bf |
+| Die area, top | at most 87,000 um2 | 86,237.8 um2 (187.0 x 461.2 um, 1:2.47) | `top-final` | 4e9313b |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS: setup +15.0 ps at SS, hold +11.2 ps at FF, 7.92 mW | whole run of `tile-main4_recovered` | 9d297bf |
+| Sign-off, top | SIGNOFF PASS | not yet run on the closure's top | | |
+| Clock spread, top `clk` registers at SS | at most 50 ps (closure aim) | 38.7 ps after the tree (118.3 ps in the earlier `top-final`) | `top-final` | 4e9313b |
+| Hold buffers, top | one short ECO round (closure aim) | 827 after the tree and 635 at global route (7,457 and 2,500 before) | `top-final` | 4e9313b |
+| Router markers, top | none | 8,573, 686, 223, 3, 2, 2, 0 over seven iterations | `top-final` | 4e9313b |
+| Tile view insertion against sign-off | within a few ps | +1.4, +4.2 and +5.2 ps at SS, TT and FF | `scripts/read_views.sh` on the views of `tile-main4_recovered` | 9d297bf |
+| Vt mix, tile | SLVT at most 32%, RVT at least 30% | 16.2% and 69.2% before recovery, 5.2% and 76.4% after | `tile-main4_recovered` | 9d297bf |
+| Leakage at TT, tile | recovered after timing closes | 45.13 to 20.56 uW (-54.4%) | `tile-main4_recovered` | 9d297bf |
+| Vt mix and leakage, top | as above | 5.9% and 62.4% to 1.0% and 79.1%, own cells 46.51 to 25.48 uW, on the earlier top | `top-final_eco` (ecfd07d) with the recovery stage | 9d297bf |
+
+Open items
+----------
+
+- The whole sign-off of the top built on the closure's fixes, in one `make
+  signoff` from an empty build folder. The pending rows
+  `mlp_top:slack:setup/*`, `flat_timing`, `mlp_top:equiv:macros` and
+  `mlp_top:rtl:macros` stay in `signoff/pending` until such a run clears
+  them.
+- The read-back of the top's views has not run, since no top views of the
+  closure's top exist yet.
+- `bias`, `overflow_clear` and each tile's `overflow` still run between
+  `control_regs` and every tile on the port budgets (design review R21),
+  to be read in flat timing.
+- The views' setup and hold arcs assume ideal data transitions at the
+  tile's pins.
+- The top's tree balances at SS only, and the spread at FF is 45.9 ps.
+
+Release
+-------
+
+No release has been made. Release 1.0 is the commit whose `make signoff`
+from a clean checkout with an empty build folder ends SIGNOFF PASS at both
+levels with every own check passing. `make views` rebuilds every hand-off
+view from that build, and `make views-check` reads them back.
 
 Using it
 --------
 
 The project needs the machine's `signoff` command (the project's sign-off,
 installed in `/opt/signoff`), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys
-with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout
-and Python 3 with pytest.
+with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, sby,
+KLayout and Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing checks: model and own-check tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile flow through placement, `signoff run --early` at both levels, the floorplan check and the four-state reset check |
-| `make signoff` | From a clean checkout: both levels to GDS, the top's ECO stage (`top-final_eco`), their views, a whole `signoff run` of each level and `scripts/own_checks.sh`. It fails at the end if any step failed. Stages whose input digests match are not made again |
+| `make test` | The landing checks, as CI runs them: model and own-check tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile flow through placement, `signoff run --early` at both levels, the floorplan check and the four-state reset check. `CHECK_CORES` sets the thread budget |
+| `make signoff` | From a clean checkout: both levels to GDS, the top's ECO stage, the leakage recovery of both levels, their views, a whole `signoff run` of each recovered level, `scripts/own_checks.sh` and the read-back of the views. It fails at the end if any step failed. Stages whose input digests match are not made again. `NUM_CORES` pins the flow's threads and `SIGNOFF_JOBS` sign-off's |
 | `make tile-finish`, `make top-finish` | The flow of one level to GDS (`TILE_VARIANT` and `TOP_VARIANT` name the run folder; stages `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route` stop earlier) |
-| `make views` | GDS, LEF, netlist, SPEF, SDC and Liberty of both levels into `build/views/`, each corner written in a session of its own |
-| `make tile-eco`, `make top-eco` | The ECO stage on a routed run, in a copy `VARIANT_eco` (`flow/scripts/eco.tcl`, `runs/top_eco.rst`). A clock stage moves late port-register leaves up the tree, sizes up clock gates over the slew bound, removes tile tap delays that leave a tile late, and gives registers far from their leaf a buffer. Three timing rounds follow: SLVT swaps on failing paths, a buffer half way along long wires on setup paths (BUFx12f) and far loads over the slew bound (BUFx4f), slew and hold repair, local buffers taken off setup misses, and the nets of the last router's violations, and of any pin that stopped it, routed again. Each step is routed incrementally and extracted before the next |
-| `make tile-report-placed`, `make top-report-placed`, `make tile-report-congestion`, `make top-report-congestion` | Slack, worst paths and electrical misses of a stage (`REPORT_STAGE`, default `3_place`), and its congestion from a global route in a scratch session, for judging a change before routing; nothing is written back |
-| `make top-leaves` | Each clock leaf of a top stage with its gate and arrival (`flow/scripts/clock_leaves.tcl`, `scripts/leaves_summary.py`) |
-| `make pictures` | The floorplan pictures in `runs/images` |
+| `make tile-eco`, `make top-eco` | The ECO stage on a routed run, in a copy `VARIANT_eco` (`flow/scripts/eco.tcl`, `runs/top_eco.rst`) |
+| `make tile-recover`, `make top-recover` | The leakage recovery on the signed-off database, in a copy `VARIANT_recovered` (`flow/scripts/recover_leakage.tcl`), whose report `6_recover.rpt` gives the Vt mix, slack and leakage before and after |
+| `make views` | The hand-off views of both recovered levels into `build/views/LEVEL`: GDS, LEF, netlists with and without supply pins, SPEF, SDC of each mode, Liberty at SS, TT and FF (each corner in a session of its own, the clock pins driven as `doc/integration.rst` states), the Vt report and the scan chain order |
+| `make views-check` | Reads each level's LEF, Liberty and netlist back in a fresh OpenROAD session and checks pins, edges, layers, arcs and clock insertion against the pin plan and the sign-off run (`scripts/read_views.sh`) |
+| `make tile-report-placed`, `make top-report-placed`, `make tile-report-congestion`, `make top-report-congestion` | Slack, worst paths and congestion of a stage (`REPORT_STAGE`), for judging a change before routing |
+| `make top-leaves` | Each clock leaf of a top stage with its gate and arrival |
+| `make pictures`, `make top-image`, `make tile-image` | The floorplan and routed pictures |
 
 `build/` is the flow's work area and is never committed. A stage is made
 again when the content of its inputs changes, not their dates: each stage
 keeps a digest of its input files and make variables in `build/stamps`
-(`scripts/input_stamp.sh`), and a changed digest empties the level's run
-folder (or the ECO copy, or the views) and makes it again. Files are named
-in the digest relative to the checkout, so that a checkout in another folder
-reads the same digests. `make -n` cannot run the digests and so lists every
-stamped stage as due.
+(`scripts/input_stamp.sh`). `make -n` cannot run the digests and so lists
+every stamped stage as due.
 
 The project's own checks cover what `signoff` does not measure. Each is seen
 to fail on a bad input in `tests/`:
@@ -115,106 +121,15 @@ to fail on a bad input in `tests/`:
 | Script | Check |
 |---|---|
 | `scripts/scan_shift_check.py` | Flushes every scan chain of a level's netlist in Icarus and compares each output with its input delayed by the chain's length and polarity |
-| `scripts/flat_timing.sh` | Flat setup and hold across the hierarchy in OpenSTA, with each tile's parasitics read under its instance, and the clock spread over all registers |
-| `scripts/current_sum.py` | The top's total power equals its own cells, the fifteen SRAMs and eight tiles (design review S1) |
+| `scripts/flat_timing.sh` | Flat setup and hold across the hierarchy in OpenSTA, with each tile's parasitics read under its instance |
+| `scripts/current_sum.py` | The top's total power equals its own cells, the fifteen SRAMs and eight tiles |
 | `scripts/ir_sum.py` | The tile's and the top's static drops add to at most 3% |
-| `scripts/utilization.tcl` | Utilization and outline of a level, and its size at the starting utilization |
-| `scripts/vt_mix.tcl` | Vt mix of a database |
+| `scripts/utilization.tcl` | Utilization and outline of a level |
+| `scripts/vt_mix.tcl` | Vt mix of a database against the specification's bounds |
 | `scripts/reset_x_check.sh` | Four-state Icarus simulation in which no control output is unknown after reset |
 | `scripts/check_floorplan.tcl` | Utilization, pin sides and layers, macro orientation, channels, scan chains and routing layers of a placed database |
-
-Results of the own checks on the final runs (`tile-main4`,
-`top-final_eco`), from `make signoff` in a clean clone of ecfd07d (9 of 10
-pass):
-
-| Check | Result |
-|---|---|
-| Scan shift, tile | SCAN PASS: 2 chains of 610 flops, no mismatch or unknown |
-| Scan shift, top | SCAN PASS: 17 chains, 16 through the tiles (961 or 962 flops each) and the `aclk` chain (95 flops), no mismatch or unknown, on the netlist after the ECO's hold buffers |
-| Flat timing | FLAT FAIL at SS: setup -17.7 ps (TNS -49.6 ps), hold +11.3 ps; FLAT PASS at FF (hold +7.5 ps); registers over all levels spread 241.9 ps at SS, the tiles' register means from 503.0 to 535.5 ps; no net without parasitics |
-| Utilization | tile 55.7% of its core from the frozen netlist (limit 58%), top 51.5% (limit 52%) |
-| Vt mix | tile 16.2% SLVT, 69.2% RVT; top 5.9% SLVT, 62.4% RVT (routed, after the ECO stage) |
-| Four-state reset | XCHECK PASS, and it catches the planted fault |
-| Total current (S1) | CURRENT PASS: the top's 133.2 mW equals its own cells, the SRAMs (their Liberty power and the 2 mW allowance each) and eight tiles, +0.00% against the sum (IR solutions -0.17%) |
-| IR sum | IR PASS: tile 0.36% and top 1.49%, 1.85% against 3% |
-
-Flat timing covers the func mode at SS and FF. The shift mode is left to
-sign-off, because plain OpenSTA leaves the registers behind the clock gates
-untimed with `scan_en` held at 1 (the gate's CLK to GCLK arc has a condition
-that case analysis turns off), and TT is left out because the top's sign-off
-writes parasitics for SS and FF only.
-
-Open items
-----------
-
-The top's sign-off figures are those of the whole sign-off run of
-`top-final_eco` in `make signoff` from a clean clone of ecfd07d (see
-"Targets and results"). What stays open:
-
-- Setup at SS misses by 5.2 ps on one endpoint, tile 7's `result_valid` to
-  `g_entry[0]`'s entry gate (`mlp_top:slack:setup/*` in `signoff/pending`).
-  Every cell on the path is SLVT and its five wires take 12.7 to 32.9 ps.
-  The ECO's third timing round found nothing to swap or split there, and
-  its hold buffers and rerouted nets took the path from -3.0 to -5.2 ps.
-  The hand-made `top-final_eco_trial2` passed it at +4.0 ps from another
-  history, which `make` does not reproduce (`runs/top_eco.rst`).
-- `equiv` and `rtl` compare the tiles' 16 `scan_in` pins, which the scan
-  chains rewire, with the RTL. `[[inserted]]` takes only the top's own
-  ports, so these stand as `tool:` rows. They were tried again with signoff
-  1.6d in the whole runs of `top-final_eco_trial2` and of `top-final_eco`,
-  and the same 16 pins differ. The scan shift simulation of all 17 chains
-  stands in their place. The constant low bit of `s_axi_bresp` and
-  `s_axi_rresp` is listed under `[[allow]]`, since the slave answers only
-  OKAY and SLVERR.
-- Flat timing misses setup at SS by -17.7 ps (`flat_timing` in
-  `signoff/pending`), on the entry-gate paths that the top's sign-off has
-  at -5.2 ps and more: flat timing reads tile 7's `result_valid` about
-  12 ps later than its Liberty view gives it (see the last weakness). It
-  also misses by -9.3 ps from `u_control_regs.precision[1]` into tile 6.
-- Rebuilds. `make signoff` ran in a clean clone of ecfd07d whose build
-  folder held copies of the tile run, its views and the top run `final`,
-  with digests that matched the checkout: it made the ECO stage, the top's
-  views, both sign-off runs and the own checks (about 3 h 55 min at 8
-  threads). A second clean clone with an empty build folder rebuilt the
-  tile and the top to GDS through the same make targets, identical to the
-  copies apart from dates. One `make signoff` from an empty build folder
-  in a single run (about 5 h 40 min at 8 threads) has not been run since
-  the ECO stage joined it.
-
-Known weaknesses:
-
-- Each timing round times the nets that it makes or changes without wires,
-  until the next step extracts them. The first round of `top-final_eco`
-  (ecfd07d) added 1,156 hold buffers that way. The incremental router then
-  left 275 violations on old wires beside them, which only the next round
-  mended.
-  A detailed route of the top takes 20 to 34 minutes however small the
-  change, and a DRT-1231 retry costs another.
-- The timing rounds' removal of spare hold buffers found none in any
-  round, so it has acted only in its tile-tap form, in the clock stage.
-- The long-wire splits are judged by a rule and not by a timed estimate:
-  each round times its new nets without wires, which made the first split
-  version's setup look 24 ps better than before, where the routed result
-  was 11 ps worse. A split of the 137 um wire in the channel at x = 51 um
-  has not gained even with a BUFx12f, since that wire's delay is its own.
-  The 5 nets whose midpoint lies under a macro are not split.
-- The local-buffer removal has acted on one buffer only (`rebuffer24659`,
-  in `top-final_eco_trial2` and in round 2 of `top-final_eco`), and its
-  rule (driver and loads within 20 um, over 12 ps of delay) comes from
-  that one path.
-- The top's post-tree repair adds about 2,000 hold buffers, mostly on scan
-  paths, because the chains are stitched by placement and not by clock
-  branch.
-- `flow/scripts/post_cts.tcl` walks the clock tree in two near-copies
-  (`clock_loads` and `tree_drivers`). A merged walk was written and then
-  withdrawn with the trial's tree, so that the flow stays the one that
-  built run `final`.
-- The multiplier repeats the carry-save tree's helper functions.
-- The top's tree places each tile's clock pin by the tile's insertion
-  delay from its Liberty view (194 ps at SS, the mean of the view's
-  shortest and longest clock paths), while the tile's own sign-off measures
-  a register mean of 236 ps with a driven clock port. Flat timing sees the
-  difference.
+| `scripts/read_views.sh` | The hand-off views read back against the pin plan and the sign-off run |
+| `tests/equivalent_mutants/prove.sh` | Proof in sby that a tile mutant changes no output with `scan_en` low |
 
 Contents
 --------
@@ -228,6 +143,6 @@ Contents
 | `flow/` | ORFS configuration and Tcl hooks of each level |
 | `signoff/` | Sign-off configurations, the specification's locked limits and the pending list |
 | `scripts/` | Own checks that `signoff` does not make |
-| `tests/` | Tests, cases and planted faults of the own checks |
+| `tests/` | Tests, cases, planted faults and proofs of the own checks |
 | `doc/` | Specification (`plan.rst`), interface, integration notes and design review |
 | `runs/` | Table of runs, run records, report excerpts and layout pictures |
