@@ -6,35 +6,65 @@ times beside its routing columns. Each copy contains eight hardened multiplier
 tiles (``mlp_tile``) and fifteen SRAM macros, and it talks to the fabric only
 through the connection block on its west edge.
 
-The tile (``mlp_tile``) is signed off. The top is not: the README lists its
-open items, and figures below name the run that gave them.
+Every figure below names the run that gave it. Runs ``tile-main4_recovered``
+and ``top-final_eco_recovered`` are the signed-off databases of the clean
+build at 4e9313b (``make signoff`` from an empty build folder,
+``runs/signoff.csv``).
 
 
 Placement
 ---------
 
-- The outline is a tall rectangle of 186.9 x 460.9 um (run ``top-final``),
-  1:2.47, to match the column pitch. Each tile is 124.4 x 36.2 um.
+- The outline is a rectangle of 187.002 x 461.160 um (86,237.8 um2), 1:2.47,
+  to match the column pitch. Each tile is 124.416 x 36.180 um.
 - The block is placed with its west edge against the fabric's connection
   block. Where the connection block is on the east side, the block is placed
   MY, which keeps the north-to-south pin order.
 - Signals use M1 to M7 and the supply mesh uses M8 and M9, so nothing of the
   chip is routed over the block.
-- The block's pins sit on M4 and M6 at the west edge.
+- Each level's LEF obstructs every layer that the level occupies over its
+  whole outline (M1 to M6 in the tile), so the chip routes nothing over the
+  block.
+- Inside the block, the SRAMs keep a halo of 2 um and the tiles one of 1 um
+  from the top's standard cells and power grid.
 
 
 Pins
 ----
 
-Every functional pin is on the west edge, in the order of the interface
-specification (section "West-edge pin order"): the AXI4-Lite group with
-``aclk`` and ``aresetn`` at the north end, then the result stream, ``stall``,
-``flush``, ``clk``, ``rst_n`` and the fill stream, centred on mid-height. The
-scan pins (``scan_en``, 17 chain inputs and 17 chain outputs) are on the south
-edge.
+Every functional pin is on the west edge, alternating between M4 and M6 at a
+pitch of 0.4 um and clear of the supply straps on those layers. North to
+south, in the order of the interface specification (section "West-edge pin
+order"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - Group
+     - Place
+     - Layers
+   * - AXI4-Lite with ``aclk`` and ``aresetn``
+     - ending 10 um below the north edge
+     - M4, M6
+   * - Result stream, ``stall``, ``flush``, ``clk``, ``rst_n``, fill stream
+     - centred on mid-height
+     - M4, M6
+   * - ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - south edge, from 10 um east of the west corner
+     - M5, M7
+
+The tile's pins are all on its west edge, which faces the top's spine, on M4
+and M6: operands multiplier by multiplier, then configuration, control and
+results.
+
+
+Port budgets
+------------
 
 The block's constraints leave the connection block the following share of
-each period:
+each period. Input and output delays count from the mean clock arrival at the
+block's registers.
 
 .. list-table::
    :header-rows: 1
@@ -49,9 +79,18 @@ each period:
    * - AXI4-Lite
      - ``aclk``, 1,778 ps
      - 890 ps in and out
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``
+     - ``clk``, 10 ns in shift
+     - 4 ns in and out
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``aclk``, 10 ns in shift
+     - 4 ns in and out
 
+Every input is driven by a BUFx2_ASAP7_75t_R and every output loads 4 fF.
 Every output comes straight from a flop and every input goes into a flop
 first, so the block's side of each path is one wire and one register.
+``rst_n`` and ``aresetn`` must reach their synchronizers within one period of
+their own clock and have no hold relation.
 
 
 Clocks
@@ -62,25 +101,29 @@ Clocks
   fed by the core clock, and its rising edges coincide with every second
   rising edge of ``clk``. The two clocks are synchronous, and the block times
   every path between them.
-- At the block's pins, a rising edge of ``aclk`` must arrive within 20 ps of
-  the coinciding rising edge of ``clk``, in either direction. The block's
+- At the block's pins, a rising edge of ``aclk`` may arrive up to 20 ps
+  before or after the coinciding rising edge of ``clk``. The block's
   constraints add this skew to the setup and hold uncertainty between the two
-  clocks, so a larger skew breaks the block's own timing. The chip's clock
-  tree treats both pins as sinks with the insertion delays of the block's
-  Liberty views, which are balanced to each other inside the block.
+  clocks, so a larger skew breaks the block's own timing.
 - For scan shift both clocks run at 100 MHz, with ``scan_en`` high.
-- The block's own Liberty views are written with an ideal clock edge at its
-  pins.
+
+The block's Liberty views give the insertion delay from each clock pin to the
+registers behind it, at SS, TT and FF. The chip's clock tree treats both
+pins as sinks with these delays. Each view is written with its clock pins
+driven at the transition that a BUFx2_ASAP7_75t_R gives them in the block's
+constraints, measured on the routed top at that corner, and with no driving
+cell. The top's views of the closure's top have not been written yet, so
+the delays are not given here (see "Open items").
 
 Inside the block, each tile's ``clk`` is driven by a BUFx4_ASAP7_75t_L tap of
 the top's tree. The tile's views are written for that driver, with the
 transition at the pin taken as 38.7 ps rising and 34.0 ps falling at SS,
-26.6 and 24.5 ps at TT and 20.4 and 19.4 ps at FF (the means over the tiles
-so driven in run ``top-final_eco``) and no driving cell. Their clock tree
-paths then lie 2 to 3 ps above the mean arrival of the tile's registers
-(204.7 against 202.0 ps at SS). A slower edge delays the tile's registers.
-Behind a BUFx2 delay buffer, at 74 ps of transition at SS, they arrive about
-7 ps later than the view gives.
+26.6 and 24.5 ps at TT and 20.4 and 19.4 ps at FF, and no driving cell. Their
+clock tree paths (188.5 to 220.9 ps at SS, 138.3 to 162.4 ps at TT and 109.2
+to 128.8 ps at FF, rising) lie 2 to 3 ps above the mean arrival of the tile's
+registers. A slower edge delays the tile's registers: behind a BUFx2 delay
+buffer, at 74 ps of transition at SS, they arrive about 7 ps later than the
+view gives.
 
 
 Resets
@@ -108,24 +151,103 @@ shift both are held high.
 The interface specification (section "Resets") gives the exact edges.
 
 
+Scan
+----
+
+- Every flop is an ``SDFHx1`` scan flop. Its only output is QN, so each chain
+  inverts an odd or even number of times, as its length gives.
+- There are 17 chains. Chains 0 to 15 run on ``clk``: chain c enters tile
+  c/2 at its ``scan_in[c mod 2]``, leaves it at the matching ``scan_out``,
+  then runs through the top's own ``clk`` flops of its band to
+  ``scan_out[c]``. Chain 16 holds the top's ``aclk`` flops.
+- Each of chains 0 to 15 holds 966 or 967 flops: the tile's 610, then 356
+  or 357 of the top's. Chain 16 holds 95. At 100 MHz the longest chain
+  loads in 9.67 us.
+- To shift, hold ``rst_n`` and ``aresetn`` high, raise ``scan_en`` and run
+  both clocks at up to 100 MHz. The tester may change ``scan_en`` and the
+  chain inputs up to 4 ns (40% of the shift period) after a rising edge of
+  their clock, and it reads the chain outputs with the same share. In the
+  functional mode ``scan_en`` is held low. Every clock gate opens while
+  ``scan_en`` is high.
+- The chain order of each level is delivered with its views
+  (``LEVEL_scan_chains.tsv``: chain, position, kind and flop).
+
+
 Supplies
 --------
 
 - One supply domain with ``VDD`` and ``VSS``. The block is timed at 0.63 V
   (SS) and checked for hold at the fast corner.
-- Supply pins are on M9, on the block's power mesh. The chip's grid connects
-  to them from above or beside.
+- The supply pins are the block's M9 straps (1.6 um wide at a pitch of
+  21.6 um), over M8 straps of the same size. The chip's grid connects to
+  them from above.
+- The top's grid runs on M5 (0.12 um at 5.4 um), M6 (0.288 um at 5.4 um) and
+  M7 (0.544 um at 10.8 um). Each tile's supply pins are its M6 straps, which
+  the top reaches from M7. The SRAMs' M4 supply stripes are reached from the
+  top's M5 straps.
 - The block holds its own static drop, measured from its M9 pins, to 3% of the
-  supply: 1% inside each tile and 2% in the top. The chip's grid must budget
-  its own drop on top of that.
+  supply: 1% inside each tile and 2% in the top. Sign-off read 0.36% inside
+  the tile (run ``tile-main4_recovered``, 9d297bf) and 1.49% in the top
+  before the closure work (run ``top-final_eco``, ecfd07d). The chip's grid must budget its own drop
+  on top of that.
+
+
+Threshold voltages
+------------------
+
+Timing was closed with LVT and SLVT cells, and a recovery stage then moved
+cells with setup room to RVT on each routed database while setup and hold
+stayed met (``flow/scripts/recover_leakage.tcl``). Each level's Vt report
+(``LEVEL_vt.rpt`` among its views) gives cell count, area share and leakage of
+each flavour before and after, and the mix against the specification's bounds
+(SLVT at most 32% and RVT at least 30% of the cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - SLVT
+     - LVT
+     - RVT
+     - Leakage at TT
+     - Run
+   * - ``mlp_tile``, before
+     - 16.2%
+     - 14.5%
+     - 69.2%
+     - 45.13 uW
+     - ``tile-main4``, 4e9313b
+   * - ``mlp_tile``, after
+     - 5.2%
+     - 18.4%
+     - 76.4%
+     - 20.56 uW
+     - ``tile-main4_recovered``, 4e9313b
+   * - ``mlp_top``, before
+     - 5.9%
+     - 31.7%
+     - 62.4%
+     - 46.51 uW (own cells)
+     - ``top-final_eco``, ecfd07d
+   * - ``mlp_top``, after
+     - 1.0%
+     - 19.9%
+     - 79.1%
+     - 25.48 uW (own cells)
+     - its recovered copy, with the recovery stage of 9d297bf
+
+The shares count cells. The top's rows come from the top before the closure
+work. The SRAMs' leakage is not in these figures.
 
 
 Hand-off views
 --------------
 
-Each level is delivered with the views below, built by the Makefile from one
-clean checkout. The chip needs the ``mlp_top`` views. The ``mlp_tile`` views
-are part of the block's hierarchy and are delivered for reference.
+Each level is delivered with the views below, built by ``make views`` from
+the signed-off databases into ``build/views/LEVEL``. The chip needs the
+``mlp_top`` views. The ``mlp_tile`` views are part of the block's hierarchy
+and are delivered for reference. ``scripts/read_views.sh`` reads them back
+before hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -134,36 +256,42 @@ are part of the block's hierarchy and are delivered for reference.
    * - View
      - Contents
    * - GDS
-     - Full layout of the level, tiles and SRAMs included in the top
+     - Full layout of the level, with the tiles and SRAMs as placed in the top
    * - LEF
-     - Abstract with outline, pins on their layers and obstructions
+     - Abstract with outline, pins on their layers, obstructions and supply
+       pins
    * - Netlists
-     - Final Verilog netlist with scan chains and clock tree
+     - Final Verilog netlist with scan chains and clock tree, plain and with
+       supply pins (``LEVEL_power.v``)
    * - SPEF
-     - Extracted parasitics of the routed level
+     - Extracted parasitics of the routed level. The kit has one set of
+       extraction rules, so the files of the three corners are the same
    * - SDC
-     - Constraints of the ``func`` and ``shift`` modes
+     - Constraints of the ``func`` and ``shift`` modes as read by the timer
+       on the routed level, with the port delays resolved against the
+       registers' mean arrival at SS
    * - Liberty
-     - Timing models at the SS and FF corners, written from the routed
-       level, one corner at a time
+     - Timing models at SS, TT and FF, each written from the routed level in
+       a session of its own corner
    * - Vt report
-     - Cell count, area share and leakage of SLVT, LVT and RVT cells at each
-       level before and after the leakage recovery, from the recovery
-       stage's report (``6_recover.rpt`` of the ``_recovered`` run), and the
-       mix of the routed database from ``scripts/vt_mix.tcl`` in
-       ``make signoff``
+     - As above
+   * - Scan chains
+     - Chain order of the level
 
 Timing and power figures that involve the SRAMs rest on the kit's abstract
-SRAM model and are estimates.
+SRAM model, which has one timing view and no power figures, and are therefore
+estimates. These include every top-level path to or from an SRAM, the top's
+views, and the top's power, which assumes 2 mW for each SRAM.
 
 
 Open items
 ----------
 
-- The top's whole sign-off run and its open items are in the README and in
-  ``signoff/pending``. Hand-off goes from the best routed database, and the
-  README states that the block is not signed off.
-- The top's clock tree left about 120 ps of spread between its registers at
-  SS in run ``top-final``, and 38.7 ps with the planned tree of run
-  ``top-close3``. The chip should not rely on skew inside the block beyond
-  what the Liberty views give.
+- The top built on the closure's fixes has not finished its ECO stage,
+  recovery, views and whole sign-off run in one clean build. Its insertion
+  delays, Vt report and read-back follow that build. The README lists its
+  state and the pending rows.
+- The top's tree left 38.7 ps of spread between its registers at SS in run
+  ``top-final`` of the clean build at 4e9313b (118.3 ps before the closure
+  work). The chip should not rely on skew inside the block beyond what the
+  Liberty views give.
