@@ -69,3 +69,8 @@ tile-main4,mlp_tile,9d297bf,route,+15.5,0,+9.3,0,0,,"first clean build: make sig
 tile-main4_recovered,mlp_tile,9d297bf,sign-off,+15.0,,+11.2 (FF),0,0,2597,"whole signoff run on a copy of the first clean build's recovered tile in another folder, at -j 1 (the build itself was stopped before its sign-off runs): SIGNOFF PASS, 27 checks pass, 7.92 mW; recovery SLVT 16.2 to 5.2%, RVT 69.2 to 76.4%, leakage at TT 45.13 to 20.56 uW"
 top-final,mlp_top,9d297bf,grt,+6.0,0,+13.5,0,,,"first clean build: placement as close1 to close3, planned tree with chains by leaf: clk spread 38.7 ps at SS and 45.9 ps at FF, aclk 6.3 ps; 827 hold buffers after the tree (RSZ-0064 left some under the margin), 438 at grt; no overflow, 13.7% of the routing resource used"
 top-final,mlp_top,9d297bf,route,,,,0,437,,"stopped after ten iterations of detailed route (11381, 2254, 1659, 878, 729, 615, 566, 533, 488, 464, 437 markers; about 2 min an iteration after the first 13): 435 of 437 rectangle-only markers on the trunk's double-width wires (M5 376, M4 58, M6 3), which the layers' width tables forbid; the trunk's rule keeps double spacing only from 4e9313b"
+tile-main4_recovered,mlp_tile,4e9313b,recovery,+15.0,0,+11.3,0,0,,"second clean build (make signoff, empty build folder, 14 threads, from 15:16): tile GDS at 15:40, recovery and views at 15:47, every figure equal to the first build; views with the power netlist, mode SDCs, per-corner SPEF and Vt report (VT PASS)"
+top-final,mlp_top,4e9313b,grt,+0.5,0,+7.9,0,,,"second clean build: trunk rule with double spacing only; spread 38.7 ps at SS as before, 827 hold buffers after the tree, 635 at grt; grt ended 16:29"
+top-final,mlp_top,4e9313b,route,-30.5,-105.9,+2.8,0,0,,"detailed route 8573, 686, 223, 3, 2, 2, 0 markers in 32 min; final report at 17:07: setup -30.5 ps (fill unit group gate enable), 56 slew misses; tiles 4 to 7 clocked 32 to 37 ps ahead of tiles 0 to 3"
+top-final,mlp_top,4e9313b,sign-off timing,-30.5,-107.7,+4.2,0,,,"signoff run --only slack,clocks,electrical on run final by hand (2 jobs, own --out): hold met; setup 14 endpoints, scan outputs -12.7 ps, slew 56 pins at SS, clock slew at TT 112 of 5806 pins up to 263 ps (far leaf groups), port skew 51.1 ps on g_tile[3].activation[68]"
+top-final_eco,mlp_top,4e9313b,eco clock stage,,,,0,1143,,"33 leaf buffers at far register groups, 67 nets rerouted; whole-top detailed route stopped twice on DRT-1231 on untouched pins (nets destroyed and routed again); third attempt left 1143 markers on 153 nets (1130 metal spacing on M1 and M2, mostly against VDD and VSS) after 1 h 19 min; the build was stopped in timing round 1 at the end of the session"

@@ -19,20 +19,24 @@ own cells in grey and its signal wires by layer.
 Status
 ------
 
-The tile is **signed off**. Its whole sign-off run ends SIGNOFF PASS on the
-recovered tile of the first clean build at 9d297bf (`tile-main4_recovered`),
-which is identical to the earlier `tile-main4` before recovery.
+The tile is **signed off**. A whole sign-off run of the recovered tile of the
+first clean build at 9d297bf (`tile-main4_recovered`, run on a copy in a
+folder of its own) ends SIGNOFF PASS. Before recovery that tile is identical
+to the earlier `tile-main4`, and the second clean build made it again with
+the same figures.
 
-The block as a whole is **not signed off yet**. The closure work fixed the
+The block as a whole is **not signed off**. The closure work fixed the
 causes of the top's last misses in the RTL, the tile's views, the top's clock
-tree and the scan order (`runs/top_closure.rst`). The first `make signoff`
-from an empty build folder (9d297bf, 14 threads) was stopped in the top's
-detailed route: the clock trunk's double-width wires broke the layers'
-rectangle-only rule. With double spacing alone (4e9313b) the second clean
-build routed the top in seven iterations with no marker left, and its ECO
-stage, recovery, views and sign-off runs follow in `runs/clean_build.rst`.
-The last whole sign-off run of a top, `top-final_eco` at ecfd07d before the
-closure work, ended SIGNOFF OPEN (`runs/history.md`).
+tree and the scan order (`runs/top_closure.rst`). Two `make signoff` runs
+from an empty build folder followed (`runs/clean_build.rst`). The first, at
+9d297bf, was stopped in the top's detailed route, because the clock trunk's
+double-width wires broke the layers' rectangle-only rule. The second, at
+4e9313b, with double spacing alone, routed the top with no marker left, but
+sign-off's timing of that routed top fails setup by 30.5 ps, the clock slew
+limit on 112 register clock pins and the port skew on one register, and the
+ECO stage's clock repair left 1,143 router markers. No whole sign-off run of
+the closure's top exists yet. The last one of a top, `top-final_eco` at
+ecfd07d before the closure work, ended SIGNOFF OPEN (`runs/history.md`).
 
 The specification, with its floorplan, clocking and budgets, is
 `doc/plan.rst`; the ports and registers are specified in
@@ -54,9 +58,9 @@ Targets and results
 | Die area, tile | at most 4,550 um2 | 4,501.4 um2 (124.4 x 36.2 um) | `tile-main4` | 9d297bf |
 | Die area, top | at most 87,000 um2 | 86,237.8 um2 (187.0 x 461.2 um, 1:2.47) | `top-final` | 4e9313b |
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS: setup +15.0 ps at SS, hold +11.2 ps at FF, 7.92 mW | whole run of `tile-main4_recovered` | 9d297bf |
-| Sign-off, top | SIGNOFF PASS | not yet run on the closure's top | | |
+| Sign-off, top | SIGNOFF PASS | no whole run yet; before the ECO stage, `slack`, `clocks` and `electrical` fail: setup -30.5 ps at SS on 14 endpoints, hold met (+4.2 ps), clock slew at TT up to 263 ps on 112 of 5,806 pins, port skew 51.1 ps, 56 data slew misses | `signoff run --only slack,clocks,electrical` on `top-final` | 4e9313b |
 | Clock spread, top `clk` registers at SS | at most 50 ps (closure aim) | 38.7 ps after the tree (118.3 ps in the earlier `top-final`) | `top-final` | 4e9313b |
-| Hold buffers, top | one short ECO round (closure aim) | 827 after the tree and 635 at global route (7,457 and 2,500 before) | `top-final` | 4e9313b |
+| Hold buffers, top | one short ECO round (closure aim) | 827 after the tree and 635 at global route (7,457 after the tree in the earlier `top-final`); the ECO's clock stage took 1 h 19 min and left 1,143 router markers | `top-final`, `top-final_eco` | 4e9313b |
 | Router markers, top | none | 8,573, 686, 223, 3, 2, 2, 0 over seven iterations | `top-final` | 4e9313b |
 | Tile view insertion against sign-off | within a few ps | +1.4, +4.2 and +5.2 ps at SS, TT and FF | `scripts/read_views.sh` on the views of `tile-main4_recovered` | 9d297bf |
 | Vt mix, tile | SLVT at most 32%, RVT at least 30% | 16.2% and 69.2% before recovery, 5.2% and 76.4% after | `tile-main4_recovered` | 9d297bf |
@@ -71,8 +75,19 @@ Open items
   `mlp_top:slack:setup/*`, `flat_timing`, `mlp_top:equiv:macros` and
   `mlp_top:rtl:macros` stay in `signoff/pending` until such a run clears
   them.
+- The planned tree leaves leaf nets whose registers lie beyond their leaf
+  buffer's reach (112 clock pins over the 60 ps slew limit at TT). The tree
+  stage must bound them, so that the ECO needs no clock repair.
+- Setup falls from +0.5 ps at global route to -30.5 ps after detailed route,
+  and the tiles' clock pins split into two sets 33 to 37 ps apart: the
+  trunk's routed resistance is not in the flow's estimate.
+- The ECO's whole-top detailed route stops on DRT-1231 at pins it did not
+  touch, and its third attempt left 1,143 markers, mostly M1 and M2 spacing
+  against the supply rails beside the core's west edge. The cause is not
+  known.
 - The read-back of the top's views has not run, since no top views of the
-  closure's top exist yet.
+  closure's top exist yet, and the top's recovery is recorded only on the
+  earlier top.
 - `bias`, `overflow_clear` and each tile's `overflow` still run between
   `control_regs` and every tile on the port budgets (design review R21),
   to be read in flat timing.
