@@ -125,6 +125,10 @@ What this build settled and what it left:
   iterations, against 437 left after ten with double width.
 - The planned tree leaves leaf nets whose registers lie beyond the leaf
   buffer's reach, which break the clock slew limit at TT on 112 pins. The
+  leaf of ``u_control_regs.bias[246]`` holds seven registers of one channel
+  between two tiles (y = 182.7 to 186.2 um) and four of the next channel
+  (y = 229.4 um), so its wire crosses a tile's outline. Groups and leaves
+  should keep to one channel. The
   tree stage itself has to bound them, so that the ECO's clock stage has
   nothing to do and no whole-top detailed route is needed before the timing
   rounds.

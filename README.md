@@ -76,7 +76,8 @@ Open items
   `mlp_top:rtl:macros` stay in `signoff/pending` until such a run clears
   them.
 - The planned tree leaves leaf nets whose registers lie beyond their leaf
-  buffer's reach (112 clock pins over the 60 ps slew limit at TT). The tree
+  buffer's reach (112 clock pins over the 60 ps slew limit at TT), such as
+  a leaf whose registers sit in the channels on both sides of a tile. The tree
   stage must bound them, so that the ECO needs no clock repair.
 - Setup falls from +0.5 ps at global route to -30.5 ps after detailed route,
   and the tiles' clock pins split into two sets 33 to 37 ps apart: the
