@@ -73,4 +73,4 @@ tile-main4_recovered,mlp_tile,4e9313b,recovery,+15.0,0,+11.3,0,0,,"second clean 
 top-final,mlp_top,4e9313b,grt,+0.5,0,+7.9,0,,,"second clean build: trunk rule with double spacing only; spread 38.7 ps at SS as before, 827 hold buffers after the tree, 635 at grt; grt ended 16:29"
 top-final,mlp_top,4e9313b,route,-30.5,-105.9,+2.8,0,0,,"detailed route 8573, 686, 223, 3, 2, 2, 0 markers in 32 min; final report at 17:07: setup -30.5 ps (fill unit group gate enable), 56 slew misses; tiles 4 to 7 clocked 32 to 37 ps ahead of tiles 0 to 3"
 top-final,mlp_top,4e9313b,sign-off timing,-30.5,-107.7,+4.2,0,,,"signoff run --only slack,clocks,electrical on run final by hand (2 jobs, own --out): hold met; setup 14 endpoints, scan outputs -12.7 ps, slew 56 pins at SS, clock slew at TT 112 of 5806 pins up to 263 ps (far leaf groups), port skew 51.1 ps on g_tile[3].activation[68]"
-top-final_eco,mlp_top,4e9313b,eco clock stage,,,,0,1143,,"33 leaf buffers at far register groups, 67 nets rerouted; whole-top detailed route stopped twice on DRT-1231 on untouched pins (nets destroyed and routed again); third attempt left 1143 markers on 153 nets (1130 metal spacing on M1 and M2, mostly against VDD and VSS) after 1 h 19 min; the build was stopped in timing round 1 at the end of the session"
+top-final_eco,mlp_top,4e9313b,eco clock stage,-48.9,,-7.0,0,1143,,"33 leaf buffers at far register groups, 67 nets rerouted; whole-top detailed route stopped twice on DRT-1231 on untouched pins (nets destroyed and routed again); third attempt left 1143 markers on 153 nets (1130 metal spacing on M1 and M2, mostly against VDD and VSS) after 1 h 19 min; the build was stopped in timing round 1 at the end of the session"
