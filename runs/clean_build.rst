@@ -116,7 +116,7 @@ edge, on nets that the full route had left clean (``aclk`` and its
 balancing buffers among them). The 33 new buffers are legally placed
 (``check_placement`` on ``6_1_fill.odb`` reports nothing). The cause was not
 found in this session. The stage's final report read setup at -48.9 ps and
-hold at -7.0 ps, with 57 slew misses, on the timing round's extraction. The build was still in the first timing round of the
+hold at -7.0 ps, with 57 slew misses. The build was still in the first timing round of the
 ECO stage when the session ended, so it has no recovery, views or whole
 sign-off run of the top.
 
