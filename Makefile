@@ -439,15 +439,23 @@ top-recover: $(TOP_RESULTS)_eco_recovered/6_final.gds
 # Both levels from the RTL to GDS, their views, the sign-off runs and the
 # project's own checks. Every step runs, and the target fails at the end if
 # any of them failed.
-# SIGNOFF_ARGS passes more flags to both runs, such as --record.
+# SIGNOFF_ARGS passes more flags to both runs, such as --record. The tile's
+# sign-off runs beside the top's flow, on TILE_SIGNOFF_JOBS threads, which
+# NUM_CORES should leave free.
 SIGNOFF_JOBS ?= 8
+TILE_SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) tile-views
-	$(MAKE) top-views
+	mkdir -p build/signoff
 	failed=0; \
-	signoff run signoff/mlp_tile.toml -D run=$(TILE_VARIANT)_recovered -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/mlp_tile.toml -D run=$(TILE_VARIANT)_recovered -j $(TILE_SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  > build/signoff/mlp_tile.log 2>&1 & tile=$$!; \
+	views=0; $(MAKE) top-views || views=1; \
+	wait $$tile || failed=1; \
+	cat build/signoff/mlp_tile.log; \
+	[ $$views = 0 ] || exit 1; \
 	signoff run signoff/mlp_top.toml -D run=$(TOP_VARIANT)_eco_recovered -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	TILE_VARIANT=$(TILE_VARIANT)_recovered TOP_VARIANT=$(TOP_VARIANT)_eco_recovered scripts/own_checks.sh || failed=1; \
 	scripts/read_views.sh mlp_tile mlp_top || failed=1; \

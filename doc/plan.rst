@@ -444,6 +444,17 @@ Clocking
   that their clock arrivals stay within the sign-off limit of the mean.
 - Clock gates are ICG cells behind the ``clock_gate`` wrapper, one per stage
   and multiplier, with ``scan_en`` on the test enable.
+- A gate that drives a register group through a tree of its own is clocked
+  about 200 ps ahead of the registers, and its enable loses that time. In the
+  routed top of run final (4e9313b) the worst setup path, -30.5 ps at SS, was
+  the enable of the fill unit's group gate 2, decoded from ``port_bank``, and
+  the other group gates had the next smallest enable slacks of the fill unit
+  (+66 and +67 ps). Since then each group gate takes its enable from a
+  register of its own (``group_enable``), decoded from the accepted beat one
+  cycle ahead, which equals the old decode of ``port_valid`` and
+  ``port_bank``. This is the only change to the RTL frozen at 1f7362d.
+  The result FIFO's entry gates (+19.6 and +35.3 ps in the same run) take
+  their enable from the tile's ``result_valid`` and cannot be decoded ahead.
 - In the ``shift`` mode both clocks run at 100 MHz.
 
 

@@ -102,14 +102,11 @@ module fill_unit
   end
 
   // REPEATERS BESIDE THE SRAM GROUPS
-  logic [SRAMS-1:0]  sram_hit;
-  logic [GROUPS-1:0] group_hit;
+  logic [SRAMS-1:0] sram_hit;
 
   always_comb begin
-    group_hit = '0;
     for (int s = 0; s < SRAMS; s++) begin
       sram_hit[s] = port_valid && port_bank == 3'(bank_of(s));
-      group_hit[group_of(s)] = group_hit[group_of(s)] | sram_hit[s];
     end
   end
 
@@ -121,6 +118,26 @@ module fill_unit
     end
   end
 
+  // GROUP ENABLES
+  // Each group gate takes its enable from a register of its own, decoded from
+  // the accepted beat a cycle ahead, since the gate is clocked well ahead of
+  // the port registers. It is set exactly when a write to the group's SRAMs
+  // follows, as port_valid and port_bank take the same beat.
+  logic [GROUPS-1:0] group_enable;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_enable[g] <= 1'b0;
+    end
+    if (!core_reset && accept) begin
+      for (int s = 0; s < SRAMS; s++) begin
+        if (fill_bank == 3'(bank_of(s))) begin
+          group_enable[group_of(s)] <= 1'b1;
+        end
+      end
+    end
+  end
+
   logic [GROUPS-1:0][6:0]             group_address;
   logic [GROUPS-1:0][2*SRAM_BITS-1:0] group_data;
 
@@ -129,7 +146,7 @@ module fill_unit
 
     clock_gate u_group_gate (
       .clk         (clk),
-      .enable      (group_hit[g]),
+      .enable      (group_enable[g]),
       .test_enable (scan_en),
       .gated_clk   (group_clock)
     );

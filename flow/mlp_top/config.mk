@@ -106,7 +106,9 @@ export CTS_TRUNK_SPLIT_X = 54
 export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_TRUNK_GROUP_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_TRUNK_GROUP_SIZE = 160
-export CTS_TRUNK_GROUP_SPAN = 60
+# A group of 60 um left leaves whose buffer sat 41 um from a register (run
+# cts1 on the placement of run final).
+export CTS_TRUNK_GROUP_SPAN = 40
 export CTS_TRUNK_GATE_SPAN = 115
 export CTS_TRUNK_GATE_OFFSETS = -3 3 -4.5 4.5
 export CTS_TRUNK_GATE_MASTER = ICGx2
@@ -119,10 +121,21 @@ export CTS_TRUNK_TRIM_DELAYS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_
 export CTS_TRUNK_NDR_SPACING = M4:M7 *2
 export CTS_TRUNK_LAYERS = M5-M7
 export CTS_CLUSTER_SIZE = 16
-export CTS_CLUSTER_DIAMETER = 25
+export CTS_CLUSTER_DIAMETER = 20
+# The stage stops on a leaf whose registers lie farther from its buffer, or
+# whose slew at SS is over the specification's clock slew limit.
+export CTS_LEAF_SPAN = 40
+export CTS_LEAF_SLEW = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
-export SETUP_SLACK_MARGIN = 0
+# The top's setup fell by 31 ps from global route to the extracted route in
+# run final (4e9313b), where the estimate's endpoint slacks scattered by
+# 20 ps (sd) about the extraction's, and its slew misses at SS sat behind
+# placement buffers near 100 ps, so repair keeps margins for what routing
+# takes.
+export SETUP_SLACK_MARGIN = 25
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
 

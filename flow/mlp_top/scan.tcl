@@ -38,6 +38,39 @@ set chains [expr {2 * [array size tile]}]
 # north to south, so each band lies beside its tile. Chain 16 holds the aclk
 # flops.
 set clk_flops [lsort -integer -decreasing -index 0 $clk_flops]
+
+# CHAIN ENDS
+# The scan outputs sit on the south edge, up to 400 um from the bands of the
+# northern chains, and their budget holds in the functional mode too
+# (scan_out[4] missed it by 12.7 ps at SS in run final). Each chain ends on
+# the flop of its clock nearest its output port, taken out of the bands
+# first, so that only the shift path crosses the die.
+proc nearest_flop {flops port} {
+  lassign [location_of $port] port_x port_y
+  set best -1
+  set best_distance Inf
+  set index 0
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+set chain_end {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set index [nearest_flop [lmap entry $clk_flops {lindex $entry 1}] [$block findBTerm "scan_out\[$chain\]"]]
+  lappend chain_end [lindex $clk_flops $index 1]
+  set clk_flops [lreplace $clk_flops $index $index]
+}
+set index [nearest_flop $aclk_flops [$block findBTerm "scan_out\[$chains\]"]]
+set aclk_end [lindex $aclk_flops $index]
+set aclk_flops [lreplace $aclk_flops $index $index]
 set order_file $::env(RESULTS_DIR)/scan_chains.tsv
 file delete -force [file rootname $order_file]_placed.tsv
 set channel [open $order_file w]
@@ -76,6 +109,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set output_port [$block findBTerm "scan_out\[$chain\]"]
   lassign [tile_scan_output $tile_output "scan_out\[$chain\]"] source sink
   set ordered [serpentine $members [location_of $tile_output] [location_of $output_port] 5.0]
+  lappend ordered [lindex $chain_end $chain]
   incr removed [stitch_chain $chain $source $ordered $sink]
   puts $channel [join [list $chain 0 tile "[$tile_instance getName] $index"] "\t"]
   write_chain $channel $chain $ordered 1
@@ -85,6 +119,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 set input_port [$block findBTerm "scan_in\[$chains\]"]
 set output_port [$block findBTerm "scan_out\[$chains\]"]
 set ordered [serpentine $aclk_flops [location_of $input_port] [location_of $output_port] 5.0]
+lappend ordered $aclk_end
 set source [scan_input_net "scan_in\[$chains\]"]
 set sink [scan_output_pin "scan_out\[$chains\]"]
 incr removed [stitch_chain $chains $source $ordered $sink]

@@ -59,15 +59,38 @@ proc trunk_holds {ys low high} {
   return 0
 }
 
-# Register clock pins split in halves along their longer extent until each
-# part has at most CTS_TRUNK_GROUP_SIZE pins within CTS_TRUNK_GROUP_SPAN um.
+# A register east of the tiles' west edge lies in the channel between two
+# tiles, or above or below the column. A group and its leaves keep to one
+# such channel: a leaf that reached across a tile (u_control_regs.bias[246],
+# y = 182.7 to 229.4 um) broke the clock slew limit once routed.
+proc trunk_region {x y} {
+  if {$x < $::env(CTS_TRUNK_SPLIT_X)} { return west }
+  set channel 0
+  foreach bottom $::trunk_tile_bottoms {
+    if {$y >= $bottom} { incr channel }
+  }
+  return channel$channel
+}
+
+# Register clock pins split by region, then in halves along their longer
+# extent until each part has at most CTS_TRUNK_GROUP_SIZE pins within
+# CTS_TRUNK_GROUP_SPAN um.
 proc trunk_split {iterms} {
   set xs {}
   set ys {}
+  set regions {}
   foreach iterm $iterms {
     lassign [trunk_location [$iterm getInst]] x y
     lappend xs $x
     lappend ys $y
+    dict lappend regions [trunk_region $x $y] $iterm
+  }
+  if {[dict size $regions] > 1} {
+    set parts {}
+    foreach region [lsort [dict keys $regions]] {
+      lappend parts {*}[trunk_split [dict get $regions $region]]
+    }
+    return $parts
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
@@ -125,6 +148,12 @@ set ::trunk_gate_groups {}
 set ::trunk_group_nets {}
 set ::trunk_gates {}
 set ::trunk_gated {}
+set ::trunk_tile_bottoms {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(CTS_TAPPED_MACROS)} {
+    lappend ::trunk_tile_bottoms [expr {[[$inst getBBox] yMin] / double($dbu)}]
+  }
+}
 set ::trunk_levels $::env(CTS_TRUNK_LEVELS)
 set ::trunk_bands [expr {1 << $::trunk_levels}]
 set ::trunk_low [expr {[$core yMin] / double($dbu)}]

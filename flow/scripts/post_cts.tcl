@@ -3,6 +3,64 @@ set trunk [expr {[info exists ::env(CTS_TRUNK)] && $::env(CTS_TRUNK)}]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
+# LEAF BUFFERS
+# The builder puts a leaf buffer at a branch point of its group's tree, up to
+# 41 um from its registers (run cts1). A leaf buffer with a register farther
+# than half of CTS_LEAF_SPAN moves to its registers' centroid, ahead of the
+# balance, and is legalised with the repair.
+if {[info exists ::env(CTS_LEAF_SPAN)]} {
+  set macro_boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set moved 0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach_limit [expr {$::env(CTS_LEAF_SPAN) / 2.0 * $dbu}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![regexp {DFF|SDF} [[[$iterm getInst] getMaster] getName]]} {
+        set xs {}
+        break
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    lassign [$inst getLocation] buffer_x buffer_y
+    set reach 0
+    foreach x $xs y $ys {
+      set reach [expr {max($reach, abs($x - $buffer_x), abs($y - $buffer_y))}]
+    }
+    if {$reach <= $reach_limit} continue
+    set centre_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set centre_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set covered 0
+    foreach box $macro_boxes {
+      lassign $box low_x low_y high_x high_y
+      if {$centre_x >= $low_x && $centre_x <= $high_x && $centre_y >= $low_y && $centre_y <= $high_y} {
+        set covered 1
+      }
+    }
+    if {$covered} continue
+    utl::info FLW 948 [format "Leaf buffer %s moved from (%.1f, %.1f) to (%.1f, %.1f) um." [$inst getName] \
+      [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}] \
+      [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
+    $inst setLocation $centre_x $centre_y
+    incr moved
+  }
+  utl::info FLW 947 "$moved leaf buffers moved to the centroid of their registers."
+}
+
 # MACRO CLOCKS
 # Each detached SRAM pin goes back on its own net, a clock gate's output. A
 # hardened block's pin, and a gate that drives only an SRAM, are tapped off
@@ -390,3 +448,49 @@ foreach clock [all_clocks] {
 }
 report_clock_skew -setup
 report_clock_skew -hold
+
+# LEAF CHECK
+# Every net that drives register clock pins (macros left out) must keep its
+# registers within CTS_LEAF_SPAN um of its driver, in both directions, and
+# their slew at the slow corner under CTS_LEAF_SLEW ps, or the stage stops.
+# The slow corner's slew is never under the typical one's, where the
+# specification bounds it.
+if {[info exists ::env(CTS_LEAF_SPAN)]} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set leaf_pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    dict lappend leaf_pins [$net getName] [list $iterm [get_property $pin slew_max]]
+  }
+  set over 0
+  set worst_span 0.0
+  set worst_slew 0.0
+  dict for {net_name entries} $leaf_pins {
+    set driver [[[ord::get_db_block] findNet $net_name] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set span 0.0
+    set slew 0.0
+    foreach entry $entries {
+      lassign $entry iterm pin_slew
+      lassign [$iterm getAvgXY] found x y
+      set span [expr {max($span, abs($x - $driver_x) / double($dbu), abs($y - $driver_y) / double($dbu))}]
+      set slew [expr {max($slew, $pin_slew)}]
+    }
+    set worst_span [expr {max($worst_span, $span)}]
+    set worst_slew [expr {max($worst_slew, $slew)}]
+    if {$span > $::env(CTS_LEAF_SPAN) || $slew > $::env(CTS_LEAF_SLEW)} {
+      incr over
+      utl::warn FLW 944 [format "Leaf %s (%s at %.1f, %.1f um, %d registers) reaches %.1f um with %.1f ps of slew at SS." \
+        $net_name [[$driver getInst] getName] [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}] \
+        [llength $entries] $span $slew]
+    }
+  }
+  utl::info FLW 945 [format "%d clock leaves, farthest register %.1f um from its driver, worst slew %.1f ps at SS." \
+    [dict size $leaf_pins] $worst_span $worst_slew]
+  if {$over} {
+    utl::error FLW 946 "$over clock leaves over $::env(CTS_LEAF_SPAN) um or $::env(CTS_LEAF_SLEW) ps."
+  }
+}
