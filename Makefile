@@ -330,7 +330,10 @@ test:
 # ECO_PORT_SKIP names the ports whose registers sign-off's port skew leaves
 # out: the scan enable, which the functional mode holds at 0, and the
 # resets, which reach only their synchronizers under a max-delay bound.
-ECO_ROUNDS ?= 3
+# The flow's own repair now closes with margins for what routing takes, so
+# the ECO is one timing round: each round routes the whole top again, and
+# the three rounds of run final_eco took 2 h 52 min.
+ECO_ROUNDS ?= 1
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R

@@ -110,6 +110,9 @@ export CTS_TRUNK_GROUP_SIZE = 160
 # cts1 on the placement of run final).
 export CTS_TRUNK_GROUP_SPAN = 40
 export CTS_TRUNK_GATE_SPAN = 115
+# Wide gates are cloned into each band of their registers rather than given
+# a trunk (flow/scripts/clock_trunk.tcl).
+export CTS_TRUNK_GATE_CLONES = 1
 export CTS_TRUNK_GATE_OFFSETS = -3 3 -4.5 4.5
 export CTS_TRUNK_GATE_MASTER = ICGx2
 export CTS_TRUNK_OTHER_NETS = aclk

@@ -251,6 +251,50 @@ foreach key [lsort [dict keys $by_band]] {
 # run h6a a gate 50 um from its registers drove its group root through the
 # ICGx1 and came 68 ps late. Gates are sized up to CTS_TRUNK_GATE_MASTER,
 # since each drives group roots over tens of microns.
+# GATE CLONES
+# With CTS_TRUNK_GATE_CLONES, a gate whose registers span more than
+# CTS_TRUNK_GATE_SPAN gets a clone in each further band that holds its
+# registers, on the same enable, instead of a trunk of its own. A gate at
+# the root leaves its enable about 200 ps less than a register would have
+# (the result output gate, -13.2 ps at global route in trial cts5); each
+# clone is tapped after the tree like a small gate.
+if {[info exists ::env(CTS_TRUNK_GATE_CLONES)] && $::env(CTS_TRUNK_GATE_CLONES)} {
+  set cloned {}
+  foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set by_band {}
+    set ys {}
+    foreach iterm [$gated_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set y [lindex [trunk_location [$iterm getInst]] 1]
+      lappend ys $y
+      dict lappend by_band [trunk_band $y] $iterm
+    }
+    set span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $::env(CTS_TRUNK_GATE_SPAN) || [dict size $by_band] < 2} continue
+    regexp {_ASAP7_75t_(R|L|SL)$} [[$gate getMaster] getName] -> flavour
+    set master [[ord::get_db] findMaster $::env(CTS_TRUNK_GATE_MASTER)_ASAP7_75t_$flavour]
+    foreach band [lrange [lsort -integer [dict keys $by_band]] 1 end] {
+      set clone [odb::dbInst_create $block $master "[$gate getName]_band$band"]
+      $clone setPlacementStatus PLACED
+      foreach pin {ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set clone_net [odb::dbNet_create $block "[$gate getName]_band${band}_clock"]
+      $clone_net setSigType CLOCK
+      [$clone findITerm GCLK] connect $clone_net
+      foreach iterm [dict get $by_band $band] {
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      lappend cloned $clone
+    }
+    utl::info FLW 985 [format "%s: %d registers over %.1f um, cloned into %d bands." \
+      [$gate getName] [llength $ys] $span [dict size $by_band]]
+  }
+  lappend gates {*}$cloned
+}
+
 set offsets $::env(CTS_TRUNK_GATE_OFFSETS)
 set trunked 0
 foreach gate $gates {

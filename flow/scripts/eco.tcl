@@ -883,11 +883,28 @@ if {$act} {
   # incremental global route takes their nets again: a second detailed
   # route of the same guides, with only their wires destroyed, left all 275
   # of the first split trial's round 1 in place, after 25 minutes.
+  # The router reads the kept wires without their TAPER marks, so it holds
+  # the doubled spacing of a clock net's nondefault rule against the via and
+  # stub at each pin of the net, which sit as close to the rails as the
+  # default rule allows (1,116 of the 1,143 markers of run final_eco). The
+  # rule is taken off the nets that keep their wires for each attempt and
+  # given back after, so only the nets without wires route under it.
   for {set attempt 1} {1} {incr attempt} {
+    set ruled {}
+    foreach net [$block getNets] {
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend ruled $net $rule
+        $net setNonDefaultRule NULL
+      }
+    }
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
       -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]
     set log [utl::teeStringEnd]
+    foreach {net rule} $ruled {
+      $net setNonDefaultRule $rule
+    }
     if {!$failed} {
       lassign [router_violations $::env(REPORTS_DIR)/6_eco_drc.rpt] violations violation_nets
       if {$violations} {
