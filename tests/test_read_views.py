@@ -14,6 +14,7 @@ LEVEL = "mlp_tile"
 CORNERS = {"mlp_tile": ["slow", "typical", "fast"], "mlp_top": ["slow", "typical", "fast"]}
 # A west-edge input of the tile, on M4
 PIN = "stall"
+LEVELS = ["mlp_tile", "mlp_top"]
 
 
 # VIEWS
@@ -66,12 +67,25 @@ def lef_pin(text, name):
     return match
 
 
-def edit_lef(folder, edit):
-    path = folder / LEVEL / f"{LEVEL}.lef"
+def west_m4_input(folder, level):
+    """The tile's PIN, or the first data input of the level on the west edge on M4."""
+    if level == LEVEL:
+        return PIN
+    text = (folder / level / f"{level}.lef").read_text()
+    for match in re.finditer(r"^\s*PIN (\S+)\s*$.*?^\s*END \1\s*$", text, re.M | re.S):
+        block = match.group(0)
+        if ("DIRECTION INPUT" in block and "USE SIGNAL" in block and "LAYER M4 ;" in block
+                and re.search(r"RECT\s+0\.0+ ", block) and not match.group(1).startswith("scan")):
+            return match.group(1)
+    pytest.fail(f"no west-edge input on M4 in the {level} LEF")
+
+
+def edit_lef(folder, edit, level=LEVEL, pin=PIN):
+    path = folder / level / f"{level}.lef"
     text = path.read_text()
-    match = lef_pin(text, PIN)
+    match = lef_pin(text, pin)
     block = edit(text, match.group(0))
-    assert block != match.group(0), f"the edit left PIN {PIN} as it was"
+    assert block != match.group(0), f"the edit left PIN {pin} as it was"
     path.write_text(text[:match.start()] + block + text[match.end():])
 
 
@@ -102,20 +116,24 @@ def test_pin_on_another_edge_fails(tmp_path):
     assert output.strip().endswith("VIEWS FAIL")
 
 
-def test_pin_on_another_layer_fails(tmp_path):
-    folder = copy_views(tmp_path, LEVEL)
-    edit_lef(folder, lambda text, block: re.sub(r"LAYER M[46] ;", "LAYER M5 ;", block))
-    status, output = run(folder)
+@pytest.mark.parametrize("level", LEVELS)
+def test_pin_on_another_layer_fails(tmp_path, level):
+    folder = copy_views(tmp_path, level)
+    pin = west_m4_input(folder, level)
+    edit_lef(folder, lambda text, block: re.sub(r"LAYER M[46] ;", "LAYER M5 ;", block), level, pin)
+    status, output = run(folder, level)
     assert status == 1, output
-    assert f"VIEWS FAIL {LEVEL}: pin {PIN} on M5, not M4 or M6" in output
+    assert f"VIEWS FAIL {level}: pin {pin} on M5, not M4 or M6" in output
 
 
-def test_missing_pin_fails(tmp_path):
-    folder = copy_views(tmp_path, LEVEL)
-    edit_lef(folder, lambda text, block: "")
-    status, output = run(folder)
+@pytest.mark.parametrize("level", LEVELS)
+def test_missing_pin_fails(tmp_path, level):
+    folder = copy_views(tmp_path, level)
+    pin = west_m4_input(folder, level)
+    edit_lef(folder, lambda text, block: "", level, pin)
+    status, output = run(folder, level)
     assert status == 1, output
-    assert f"VIEWS FAIL {LEVEL}: 1 netlist ports without a LEF pin: {PIN}" in output
+    assert f"VIEWS FAIL {level}: 1 netlist ports without a LEF pin: {pin}" in output
 
 
 def test_removed_arc_fails(tmp_path):
@@ -138,16 +156,17 @@ def test_removed_arc_fails(tmp_path):
     assert "arcs of the slow view are not in the fast view" in output
 
 
-def test_moved_insertion_fails(tmp_path):
-    folder = copy_views(tmp_path, LEVEL)
-    path = folder / LEVEL / f"{LEVEL}_slow.lib"
+@pytest.mark.parametrize("level", LEVELS)
+def test_moved_insertion_fails(tmp_path, level):
+    folder = copy_views(tmp_path, level)
+    path = folder / level / f"{level}_slow.lib"
     text = path.read_text()
     pattern = r'(timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\(")([0-9.]+)'
     assert re.search(pattern, text), "no max clock tree path in the slow view"
     path.write_text(re.sub(pattern, lambda match: f"{match.group(1)}{float(match.group(2)) + 20:.5f}", text, count=1))
-    status, output = run(folder)
+    status, output = run(folder, level)
     assert status == 1, output
-    assert re.search(rf"VIEWS FAIL {LEVEL}: clk at slow: the view's insertion [0-9.]+ ps is [0-9.]+ ps from", output)
+    assert re.search(rf"VIEWS FAIL {level}: a?clk at slow: the view's insertion [0-9.]+ ps is [0-9.]+ ps from", output)
 
 
 def test_unparsed_liberty_fails(tmp_path):
