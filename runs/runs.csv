@@ -74,3 +74,9 @@ top-final,mlp_top,4e9313b,grt,+0.5,0,+7.9,0,,,"second clean build: trunk rule wi
 top-final,mlp_top,4e9313b,route,-30.5,-105.9,+2.8,0,0,,"detailed route 8573, 686, 223, 3, 2, 2, 0 markers in 32 min; final report at 17:07: setup -30.5 ps (fill unit group gate enable), 56 slew misses; tiles 4 to 7 clocked 32 to 37 ps ahead of tiles 0 to 3"
 top-final,mlp_top,4e9313b,sign-off timing,-30.5,-107.7,+4.2,0,,,"signoff run --only slack,clocks,electrical on run final by hand (2 jobs, own --out): hold met; setup 14 endpoints, scan outputs -12.7 ps, slew 56 pins at SS, clock slew at TT 112 of 5806 pins up to 263 ps (far leaf groups), port skew 51.1 ps on g_tile[3].activation[68]"
 top-final_eco,mlp_top,4e9313b,eco clock stage,-48.9,,-7.0,0,1143,,"33 leaf buffers at far register groups, 67 nets rerouted; whole-top detailed route stopped twice on DRT-1231 on untouched pins (nets destroyed and routed again); third attempt left 1143 markers on 153 nets (1130 metal spacing on M1 and M2, mostly against VDD and VSS) after 1 h 19 min; the build was stopped in timing round 1 at the end of the session"
+top-cts1,mlp_top,69967d5,cts,,,,,,,"trial on a copy of top-final's 3_place.odb (4e9313b): register groups by region and the leaf check; stopped by the check (its slew read in the wrong unit)"
+top-cts2,mlp_top,69967d5,cts,,,,,,,"trial as cts1 with cluster diameter 20 um: stopped by the leaf check, 2 leaves over (41.3 um, 60.4 ps at SS)"
+top-cts4,mlp_top,69967d5,cts,+21.6,,+15.0,,,,"trial as cts2 with leaf buffers moved to their centroid and setup margin 25 ps: 6 buffers moved, stopped by the same 2 leaves"
+top-cts5,mlp_top,69967d5,cts,+24.9,0,+14.2,,,,"trial with register groups of at most 40 um: leaf check passed, 616 leaves, farthest register 35.4 um, worst leaf slew 47.5 ps at SS"
+top-grt5,mlp_top,69967d5,grt,-13.2,-13.2,,0,,,"cts5 taken through global route (2 threads): repair from -176.4 ps to -13.2 ps, one endpoint, the result output gate's enable (gate at the root, clocked about 157 ps)"
+top-cts6,mlp_top,5562455,cts,+26.1,0,+15.0,,,,"trial with the wide gates cloned by band (entry gates 7 each, output gate 3), each tapped at 404 to 420 ps: leaf check passed, 616 leaves, 35.4 um, 47.5 ps"
