@@ -140,9 +140,11 @@ proc split_clock_group {net group index} {
 # The RTL's clock gates are ICGx1. One that drives an SRAM's clock pin
 # (25 fF) saw 383 to 413 ps of slew at SS on the routed wires of the first
 # round of run final_eco, over the 320 ps limit, and repair_design leaves
-# clock nets alone. Each gate whose output slew is within ECO_SLEW_MARGIN
-# percent of the limit takes the smallest larger size of its family that
-# brings it under that bound.
+# clock nets alone. The tree stage makes them ICGx2, and a cloned gate that
+# drives eight group roots over 80 um saw 457 ps (run final at 5562455).
+# Each gate up to ICGx4 whose output slew is within ECO_SLEW_MARGIN percent
+# of the limit takes the smallest larger size of its family that brings it
+# under that bound.
 proc slew_bound {} {
   set limit [sta::max_slew_check_limit]
   if {!($limit > 0.0)} { utl::error FLW 971 "ECO: no slew limit is set." }
@@ -153,7 +155,7 @@ proc weak_clock_gates {} {
   set bound [slew_bound]
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^ICGx1_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]} continue
+    if {![regexp {^ICGx[1-4]_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]} continue
     set slew [get_property [get_pins [$inst getName]/GCLK] slew_max]
     if {$slew > $bound} { lappend gates [list $inst $slew] }
   }
@@ -161,9 +163,10 @@ proc weak_clock_gates {} {
 }
 
 proc size_up_gate {inst} {
-  regexp {^ICGx1_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour
+  regexp {^ICGx([1-4])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> current flavour
   set bound [slew_bound]
   foreach size {2 3 4 5} {
+    if {$size <= $current} continue
     set master [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_$flavour]
     if {$master eq "NULL"} continue
     $inst swapMaster $master
