@@ -130,10 +130,12 @@ set_false_path -hold -from [get_ports aresetn]
 
 # SCAN PORTS
 # Chains 0 to 15 run through the tiles on clk, chain 16 is the top's own aclk
-# chain. The tester budget is 40% of the period, as for the functional ports.
-# The flow times scan ports at the functional period, which no mode uses, so
-# there they get no outside share and the whole period reaches every tile.
-set scan_budget [expr {$mode eq "flow" ? 0 : 0.4 * $clock_period}]
+# chain. The tester budget is 40% of the period, as for the functional ports,
+# in every mode. Sign-off's functional mode times the scan ports at that
+# budget too, and with the flow giving them the whole period the routed top
+# of run final_eco (5562455) missed it by up to 86.2 ps at SS on two
+# scan_out ports and three tile scan_in pins, paths that no repair had seen.
+set scan_budget [expr {0.4 * $clock_period}]
 set clk_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_input_delay {*}$outside -max $scan_budget $clk_scan_inputs
@@ -149,7 +151,7 @@ if {$mode eq "flow"} {
   set_multicycle_path -hold -end 10 -from [get_ports scan_en]
 }
 
-set axi_scan_budget [expr {$mode eq "flow" ? 0 : 0.4 * $axi_period}]
+set axi_scan_budget [expr {0.4 * $axi_period}]
 set_input_delay {*}$axi_outside -max $axi_scan_budget [get_ports {scan_in[16]}]
 set_input_delay {*}$axi_outside -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$axi_outside -max $axi_scan_budget [get_ports {scan_out[16]}]

@@ -71,6 +71,9 @@ export PLACE_REPAIR_ITERATIONS = 1500
 # repair_design buffers their long nets.
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/scan.tcl
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+# Each clk chain ends on a flop beside its port whose own loads lie within
+# this reach (flow/mlp_top/scan.tcl).
+export SCAN_END_REACH = 20
 # Chains regrouped by clock leaf after the tree, ahead of hold repair.
 export SCAN_REORDER_BY_LEAF = 1
 
