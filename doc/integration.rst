@@ -6,10 +6,12 @@ times beside its routing columns. Each copy contains eight hardened multiplier
 tiles (``mlp_tile``) and fifteen SRAM macros, and it talks to the fabric only
 through the connection block on its west edge.
 
-Every figure below names the run that gave it. Runs ``tile-main4_recovered``
-and ``top-final_eco_recovered`` are the signed-off databases of the clean
-build at 4e9313b (``make signoff`` from an empty build folder,
-``runs/signoff.csv``).
+Every figure below names the run that gave it. Run ``tile-main4_recovered``
+is the tile's signed-off database, built at 5562455, and
+``top-final_eco_recovered`` the top of ``make signoff`` at 8de1d96, which
+reused that tile and its own flow from the same build and ended with scan
+ports over their budget (see "Open items"). Both are recorded in
+``runs/clean_build.rst`` and ``runs/signoff.csv``.
 
 
 Placement
@@ -86,6 +88,10 @@ block's registers.
      - ``aclk``, 10 ns in shift
      - 4 ns in and out
 
+The scan ports keep their 40% share in the functional mode too, at the
+functional period: 355.6 ps on ``clk`` and 711.2 ps on ``aclk``. Sign-off
+times them there, although nothing is shifted in that mode.
+
 Every input is driven by a BUFx2_ASAP7_75t_R and every output loads 4 fF.
 Every output comes straight from a flop and every input goes into a flop
 first, so the block's side of each path is one wire and one register.
@@ -112,8 +118,51 @@ registers behind it, at SS, TT and FF. The chip's clock tree treats both
 pins as sinks with these delays. Each view is written with its clock pins
 driven at the transition that a BUFx2_ASAP7_75t_R gives them in the block's
 constraints, measured on the routed top at that corner, and with no driving
-cell. The top's views of the closure's top have not been written yet, so
-the delays are not given here (see "Open items").
+cell. The views of run ``top-final_eco_recovered`` (8de1d96) give, for
+rising edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 22 22 22
+
+   * - Corner
+     - Pin
+     - Transition at the pin (ps)
+     - Clock tree paths in the view (ps)
+     - Register mean in sign-off (ps)
+   * - SS
+     - ``clk``
+     - 53.1
+     - 292.7 to 457.0
+     - 400.1
+   * - SS
+     - ``aclk``
+     - 11.9
+     - 367.8 to 385.5
+     - 379.3
+   * - TT
+     - ``clk``
+     - 34.4
+     - 203.0 to 339.0
+     - 293.4
+   * - TT
+     - ``aclk``
+     - 7.8
+     - 254.4 to 266.4
+     - 262.2
+   * - FF
+     - ``clk``
+     - 24.8
+     - 154.3 to 283.3
+     - 234.2
+   * - FF
+     - ``aclk``
+     - 5.7
+     - 188.8 to 197.6
+     - 194.4
+
+The chip should balance each pin to the register mean given by sign-off,
+which is where the block's port budgets count from.
 
 Inside the block, each tile's ``clk`` is driven by a BUFx4_ASAP7_75t_L tap of
 the top's tree. The tile's views are written for that driver, with the
@@ -216,28 +265,28 @@ each flavour before and after, and the mix against the specification's bounds
      - 14.5%
      - 69.2%
      - 45.13 uW
-     - ``tile-main4``, 4e9313b
+     - ``tile-main4``, 5562455
    * - ``mlp_tile``, after
      - 5.2%
      - 18.4%
      - 76.4%
      - 20.56 uW
-     - ``tile-main4_recovered``, 4e9313b
+     - ``tile-main4_recovered``, 5562455
    * - ``mlp_top``, before
-     - 5.9%
-     - 31.7%
-     - 62.4%
-     - 46.51 uW (own cells)
-     - ``top-final_eco``, ecfd07d
+     - 6.8%
+     - 36.5%
+     - 56.7%
+     - 52.98 uW (own cells)
+     - ``top-final_eco``, 8de1d96
    * - ``mlp_top``, after
-     - 1.0%
-     - 19.9%
-     - 79.1%
-     - 25.48 uW (own cells)
-     - its recovered copy, with the recovery stage of 9d297bf
+     - 1.5%
+     - 21.5%
+     - 77.0%
+     - 29.56 uW (own cells)
+     - ``top-final_eco_recovered``, 8de1d96
 
-The shares count cells. The top's rows come from the top before the closure
-work. The SRAMs' leakage is not in these figures.
+The shares count cells. The SRAMs' and the tiles' leakage is not in the
+top's figures.
 
 
 Hand-off views
@@ -284,14 +333,23 @@ estimates. These include every top-level path to or from an SRAM, the top's
 views, and the top's power, which assumes 2 mW for each SRAM.
 
 
+What the views do not give
+--------------------------
+
+- The SRAM model is typical-only. Every figure of a path to or from an SRAM,
+  and the top's views and power, are estimates (see above).
+- The setup and hold arcs of both levels' Liberty views are characterized
+  with ideal data transitions at the pins. A slow edge from the chip's
+  driver adds its own delay, which the chip must time itself.
+- The views give one insertion delay range per clock pin. Skew between the
+  block's registers beyond that range is not modelled, so the chip must not
+  rely on it.
+
 Open items
 ----------
 
-- The top built on the closure's fixes has not finished its ECO stage,
-  recovery, views and whole sign-off run in one clean build. Its insertion
-  delays, Vt report and read-back follow that build. The README lists its
-  state and the pending rows.
-- The top's tree left 38.7 ps of spread between its registers at SS in run
-  ``top-final`` of the clean build at 4e9313b (118.3 ps before the closure
-  work). The chip should not rely on skew inside the block beyond what the
-  Liberty views give.
+- The top at 8de1d96 misses the scan ports' budget in the functional mode on
+  five endpoints (up to 91.7 ps at SS). The fix is 0843da3, whose build
+  follows. The README lists the pending rows.
+- The top's tree leaves 55.1 ps of spread between its ``clk`` registers at
+  SS and 83.4 ps at FF after the tree stage (run ``top-final`` at 5562455).

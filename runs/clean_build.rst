@@ -137,3 +137,163 @@ What this build settled and what it left:
   and the tiles' clock pins split into two sets 33 to 37 ps apart. Both
   follow the trunk's routed resistance, which the flow's estimate does not
   see.
+
+Third build, 5562455
+--------------------
+
+Started at 20:06 with ``NUM_CORES=12 SIGNOFF_JOBS=14 TILE_SIGNOFF_JOBS=3``
+(the tile's sign-off now runs beside the top's flow). A first start at
+69967d5, at 19:36, was stopped in the tile's recovery once trial cts6 had
+shown the wide gates cloned (runs/top_second_pass.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Figures
+   * - Tile to GDS, recovery and views
+     - 20:37
+     - every figure as in the first two builds
+   * - Tile sign-off (3 jobs, beside the top)
+     - 20:48
+     - SIGNOFF PASS, 26 checks, setup +15.0 ps at SS, hold +11.2 ps at FF,
+       7.92 mW
+   * - Top synthesis to placement
+     - 20:45
+     - 17 scan chains, each ``clk`` chain ending beside its port
+   * - Top tree
+     - 20:53 (7 min 54 s)
+     - leaf check passed: 642 leaves, farthest register 33.2 um, worst slew
+       50.8 ps at SS; ``clk`` spread 55.1 ps at SS and 83.4 ps at FF;
+       setup +25.2 ps, hold +15.0 ps, 1,217 hold buffers
+   * - Top global route
+     - 21:02 (8 min 17 s)
+     - setup +25.3 ps, hold +15.0 ps, 745 hold buffers, no overflow
+   * - Top detailed route
+     - 21:28 (26 min 20 s)
+     - 8,331, 597, 251, 5 and 0 markers
+   * - Top final report
+     - 21:32
+     - setup +12.8 ps at SS, hold -12.4 ps at SS on one scan shift path,
+       30 slew misses
+   * - ECO, clock stage
+     - 21:45
+     - 10 buffers at far register groups, 20 nets rerouted, 87, 1, 1 and
+       0 markers
+   * - ECO, timing round
+     - 22:01
+     - 24 long wires split, 66 hold buffers, 92 cells and 181 nets, 1,317,
+       9, 11 and 0 markers; setup +9.6 ps, hold +9.5 ps, 26 slew misses
+   * - Top recovery
+     - 22:07
+     - SLVT 6.9 to 1.5%, RVT 56.4 to 78.0%, own-cell leakage at TT 53.0 to
+       28.7 uW
+
+Setup at SS fell from +25.3 ps at global route to +12.8 ps after detailed
+route, against 31 ps in the second build, and the tiles' clock pins came
+within -6.7 to +6.1 ps of their median (a 36 ps split before). The 26 slew
+misses left after the ECO all sat on gated clock nets: the band-4 clone of
+entry gate 1 drove eight group roots spread over 80 um at 457 ps, and the
+ECO sized up only ICGx1 gates, while the tree stage had made every gate
+ICGx2. The recovery, judged in sign-off's functional mode, then read setup
+at -86.2 ps (TNS -253.4 ps), on five scan endpoints that the flow's mode
+had never timed with their budget:
+
+::
+
+   scan_out[1] (output)                  941.79 1027.96  -86.18 (VIOLATED)
+   scan_out[0] (output)                  941.79 1016.09  -74.31 (VIOLATED)
+   g_tile[0].u_tile/scan_in[1] (mlp_tile) 1078.36 1146.33  -67.97 (VIOLATED)
+   g_tile[0].u_tile/scan_in[0] (mlp_tile) 1083.95 1099.55  -15.61 (VIOLATED)
+   g_tile[2].u_tile/scan_in[0] (mlp_tile) 1074.24 1083.59   -9.35 (VIOLATED)
+
+The end flop of chain 1 stands 42 um from its port, but its QN also drives
+``bias`` towards the tiles, and repair had buffered that net with the port
+at the end of a chain of seven buffers (517 ps). The build was stopped in
+the recovery's final report at 22:08 to make both fixes: the ECO now sizes
+up any gate up to ICGx4 (8de1d96), and the flow gives the scan ports their
+40% budget in its own mode too (f4ae01d).
+
+ECO and sign-off at 8de1d96
+---------------------------
+
+The ECO's fix touched no input of the tile's or the top's flow, so
+``make signoff`` at 8de1d96 was run at 22:09 in a fresh clone whose build
+folder held copies of the third build's tile and top runs and their stamps.
+The stamps' digests matched, so make reused both flows and made the top's
+ECO, recovery, views and sign-off again, with the tile's sign-off beside
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Figures
+   * - ECO, clock stage
+     - 22:22
+     - 10 buffers at far register groups; the three gates over the bound
+       of 288 ps became ICGx3 and ICGx4 (329.8, 457.2 and 358.3 ps to
+       225.5, 237.7 and 245.0 ps); 31 nets rerouted, 395, 2, 1 and 0
+       markers
+   * - ECO, timing round
+     - 22:40
+     - 24 long wires split, 288 cells added, 569 nets rerouted, 1,610, 41,
+       22 and 0 markers
+   * - Top recovery
+     - 22:49
+     - see below
+   * - Top views
+     - 22:51
+     - GDS, LEF, netlists, SPEF, SDC and Liberty at SS, TT and FF, Vt report
+   * - Top sign-off (14 jobs)
+     - 23:13
+     - SIGNOFF FAIL: 28 checks pass, slack fails
+
+The recovery, judged in the functional mode, took SLVT from 6.8 to 1.5% and
+RVT from 56.7 to 77.0% of the top's cells, and the leakage of the top's own
+cells at TT from 52.98 to 29.56 uW, with setup at SS unchanged at -93.0 ps
+on the scan endpoints and hold at FF from +7.2 to +8.0 ps.
+
+The top's whole sign-off run passes 28 checks: equivalence with the
+synthesized netlist and the RTL (the two pending ``macros`` rows now hold
+nothing and were removed), LVS, DRC, routing, IR drop (1.46%), power
+(132.8 mW), clocks (clock slew at TT 37.0 ps, port skew 28.6 ps), the
+electrical limits, hold at every corner (+9.0 ps at FF), the bench, gate
+simulation, coverage, mutants and the planted faults. ``slack`` fails on
+five scan endpoints in the functional mode at SS, and on nothing else:
+
+::
+
+   u_control_regs.bias_low_staging[225]$_SDFFE_PP0P_ -> scan_out[1]   -91.7 ps
+   u_control_regs.bias_low_staging[236]$_SDFFE_PP0P_ -> scan_out[0]   -79.7 ps
+   scan_in[1] -> g_tile[0].u_tile                                      -62.2 ps
+   scan_in[0] -> g_tile[0].u_tile                                      -10.3 ps
+   u_control_regs.bias_low_staging[254]$_SDFFE_PP0P_ -> scan_out[5]    -0.0 ps
+
+The chains' last flops stood beside their ports, as intended, but the sink
+of each chain was still the first of the buffers that placement had put on
+the RTL net from the tile's scan output to the port, beside the tile, so the
+path ran back up to the tile and down again. The flow's own mode gave the
+scan ports the whole period, so no repair saw these paths.
+
+Of the own checks, the scan shift of all 17 chains of the top and both of
+the tile passed, and so did the current and IR sums, utilization and Vt mix
+of both levels and flat timing at FF (setup +102.0 ps, hold +5.0 ps). Flat
+timing at SS failed on eight scan paths (-126.3 ps at the first SI inside
+tile 0 from ``scan_in[1]``); every functional path meets, the worst at
++10.3 ps, and no ``bias``, ``overflow_clear`` or ``overflow`` path is among
+the 20 worst ``clk`` paths (the last at +11.8 ps), which settles design
+review R21. The tile's views read back clean. The top's views, read back for
+the first time, failed on the tied-low response bits ``s_axi_bresp[0]`` and
+``s_axi_rresp[0]``, which have no arcs, on the resets, which have no hold
+arcs because their hold paths are false in the constraints, and on the
+``clk`` insertion at TT (the midpoint of the view's clock tree paths,
+271.0 ps, against sign-off's mean at the pin, 278.5 ps, with a tolerance of
+6 ps). The first two are listed in ``scripts/read_views.tcl`` with their
+reasons since; run by hand on the same views, the check then fails on the
+insertion alone. The read-back tests passed 9 of 12 in the build (the
+top's two damaged-copy tests found no M4 input in the top's LEF, whose
+coordinates have no decimals, fixed since) and 11 of 12 by hand afterwards.
+The make target ended at 23:30 with exit status 2.

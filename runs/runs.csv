@@ -80,3 +80,9 @@ top-cts4,mlp_top,69967d5,cts,+21.6,,+15.0,,,,"trial as cts2 with leaf buffers mo
 top-cts5,mlp_top,69967d5,cts,+24.9,0,+14.2,,,,"trial with register groups of at most 40 um: leaf check passed, 616 leaves, farthest register 35.4 um, worst leaf slew 47.5 ps at SS"
 top-grt5,mlp_top,69967d5,grt,-13.2,-13.2,,0,,,"cts5 taken through global route (2 threads): repair from -176.4 ps to -13.2 ps, one endpoint, the result output gate's enable (gate at the root, clocked about 157 ps)"
 top-cts6,mlp_top,5562455,cts,+26.1,0,+15.0,,,,"trial with the wide gates cloned by band (entry gates 7 each, output gate 3), each tapped at 404 to 420 ps: leaf check passed, 616 leaves, 35.4 um, 47.5 ps"
+tile-main4_recovered,mlp_tile,5562455,sign-off,+15.0,,+11.2 (FF),0,0,2597,"third clean build (make signoff, empty build folder, 12 threads, from 20:06): tile flow, recovery and views as in every earlier build; its sign-off on 3 jobs beside the top's flow: SIGNOFF PASS, 26 checks, 7.92 mW"
+top-final,mlp_top,5562455,route,+12.8,0,-12.4,0,0,,"third clean build: leaf check 642 leaves, 33.2 um, 50.8 ps; spread 55.1 ps at SS and 83.4 ps at FF; tree setup +25.2, 1217 hold buffers; grt +25.3, 745 hold buffers; detailed route 8331, 597, 251, 5, 0 in 26 min; tiles within -6.7 to +6.1 ps of their median; hold miss on one scan shift path; 30 slew misses"
+top-final_eco,mlp_top,5562455,eco,+9.6,0,+9.5,0,0,,"clock stage: 10 buffers, 87-1-1-0 markers; timing round: 24 splits, 66 hold buffers, 1317-9-11-0 markers; 26 slew misses left on gated clock nets (ICGx2 gates, which the ECO did not size); functional-mode recovery then read -86.2 ps on 5 scan endpoints; build stopped"
+top-final_eco_recovered,mlp_top,8de1d96,sign-off,-91.7,,+9.0 (FF),0,0,4363,"make signoff at 8de1d96 on copies of the third build's tile and top runs (stamps matched): ECO with gates sized to ICGx3/x4, 31 min, 0 markers; recovery SLVT 6.8 to 1.5%, RVT 56.7 to 77.0%; whole run SIGNOFF FAIL, 28 checks pass (equiv, rtl, lvs, drc, ir 1.46%, clocks, electrical), slack fails on 5 scan endpoints in the func mode at SS"
+top-final,mlp_top,f4ae01d,cts,-95.5,-208.8,+15.0,,,,"scan ports at their 40% budget in the flow's mode: repair stops at -95.5 ps on 6 endpoints led by scan_out[3] (the port net's kept placement buffers); 5337 hold buffers; stopped at global route and reverted"
+top-scan3,mlp_top,0843da3,cts,+7.7,0,-48.2,,,,"trial on the placement of f4ae01d with the port's kept buffers removed and chain ends with local loads: placement repair +8.8 ps, tree +7.7 ps (2 endpoints under the margin), one scan shift hold path at -48.2 ps left by the tree stage's repair"

@@ -4,10 +4,10 @@ mlp_tile,core_area_um2,4159.15
 mlp_tile,die_area_um2,4501.37
 mlp_tile,excepted_endpoints,0
 mlp_tile,exceptions,2
-mlp_tile,hold_slack_ns,0.011436
+mlp_tile,hold_slack_ns,0.011243
 mlp_tile,period_ns,0.889
-mlp_tile,power_mw,8.0667
-mlp_tile,setup_slack_ns,0.015477
+mlp_tile,power_mw,7.92071
+mlp_tile,setup_slack_ns,0.015014
 mlp_tile,synth_cells,17882
 mlp_tile,timed_endpoints,5050
 mlp_tile,wire_length_um,83014.1
@@ -16,17 +16,17 @@ mlp_top,bench_cycles,1045
 mlp_top,bench_macs_per_cycle,96
 mlp_top,bench_workload_end_ns,2081
 mlp_top,bench_workload_start_ns,1147
-mlp_top,cell_area_um2,4521.99
-mlp_top,core_area_um2,83357.8
-mlp_top,die_area_um2,86137.6
+mlp_top,cell_area_um2,4363.37
+mlp_top,core_area_um2,83456.4
+mlp_top,die_area_um2,86237.8
 mlp_top,excepted_endpoints,3712
 mlp_top,exceptions,8
-mlp_top,hold_slack_ns,0.010096
+mlp_top,hold_slack_ns,0.009048
 mlp_top,max_delays_ns,12.667
 mlp_top,multicycles,5
 mlp_top,period_ns,0.889
-mlp_top,power_mw,133.23
-mlp_top,setup_slack_ns,-0.005192
-mlp_top,synth_cells,18700
-mlp_top,timed_endpoints,30174
-mlp_top,wire_length_um,559896
+mlp_top,power_mw,132.847
+mlp_top,setup_slack_ns,-0.09167
+mlp_top,synth_cells,18831
+mlp_top,timed_endpoints,30580
+mlp_top,wire_length_um,563692

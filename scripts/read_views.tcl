@@ -19,21 +19,31 @@ set insertion_tolerance 6.0
 # LEVELS
 # The pin plan repeats flow/LEVEL/pins.tcl as base names of ports with their
 # edge and layers. The first entry that names a port, or *, binds it. Ports
-# that have no arc in the views stand under without_arcs with their reason.
-# The netlist is linked against the LEF of the macros that it holds.
+# that have no arc in the views stand under without_arcs, and inputs that
+# have no hold relation under without_hold, each by its full or base name
+# with its reason. The netlist is linked against the LEF of the macros that
+# it holds.
 set plans {
   mlp_tile {
     corners {slow typical fast}
     clocks {clk}
     pins {* {west {M4 M6}}}
     without_arcs {}
+    without_hold {}
     macros {}
   }
   mlp_top {
     corners {slow typical fast}
     clocks {clk aclk}
     pins {{scan_en scan_in scan_out} {south {M5 M7}} * {west {M4 M6}}}
-    without_arcs {}
+    without_arcs {
+      s_axi_bresp[0] "tied low, since OKAY and SLVERR both have bit 0 low"
+      s_axi_rresp[0] "tied low, since OKAY and SLVERR both have bit 0 low"
+    }
+    without_hold {
+      rst_n "asynchronous, reaches only its synchronizer, hold false path in the constraints"
+      aresetn "asynchronous, reaches only its synchronizer, hold false path in the constraints"
+    }
     macros {PLATFORM/lef/fakeregfile_128x64.lef VIEWS/mlp_tile/mlp_tile.lef}
   }
 }
@@ -322,26 +332,31 @@ proc check_views {} {
   # input needs setup and hold, an output clock-to-output, and a clock its
   # clock tree paths, unless the port is listed with its reason.
   set without_arcs [dict get $plan without_arcs]
-  set bases [lmap port [dict keys $ports] {base_name $port}]
-  foreach base [dict keys $without_arcs] {
-    if {$base ni $bases} {
-      fail "$base is listed as without arcs, but the netlist has no such port"
+  set without_hold [dict get $plan without_hold]
+  set names [concat [dict keys $ports] [lmap port [dict keys $ports] {base_name $port}]]
+  foreach name [concat [dict keys $without_arcs] [dict keys $without_hold]] {
+    if {$name ni $names} {
+      fail "$name is listed without arcs or hold, but the netlist has no such port"
     }
   }
   foreach corner $corners {
     dict for {port direction} $ports {
       set found [expr {[dict exists $arcs [list $corner $port]] ? [dict get $arcs [list $corner $port]] : {}}]
       set kinds [lsort -unique [dict keys $found]]
-      if {[dict exists $without_arcs [base_name $port]]} {
+      if {[dict exists $without_arcs $port] || [dict exists $without_arcs [base_name $port]]} {
         if {[llength $found] > 0} {
           fail "$port is listed as without arcs, but the $corner view gives it [join $kinds {, }]"
         }
         continue
       }
+      set hold_free [expr {[dict exists $without_hold $port] || [dict exists $without_hold [base_name $port]]}]
+      if {$hold_free && "hold" in $kinds} {
+        fail "$port is listed as without hold, but the $corner view gives it a hold arc"
+      }
       if {$port in $clocks} {
         set needed {clock-tree-min clock-tree-max}
       } elseif {$direction eq "input"} {
-        set needed [expr {"combinational" in $kinds ? {combinational} : {setup hold}}]
+        set needed [expr {"combinational" in $kinds ? {combinational} : ($hold_free ? {setup} : {setup hold})}]
       } else {
         set needed [expr {"combinational" in $kinds ? {combinational} : {clock-to-output}}]
       }

@@ -75,7 +75,7 @@ def west_m4_input(folder, level):
     for match in re.finditer(r"^\s*PIN (\S+)\s*$.*?^\s*END \1\s*$", text, re.M | re.S):
         block = match.group(0)
         if ("DIRECTION INPUT" in block and "USE SIGNAL" in block and "LAYER M4 ;" in block
-                and re.search(r"RECT\s+0\.0+ ", block) and not match.group(1).startswith("scan")):
+                and re.search(r"RECT\s+0(\.0+)?\s", block) and not match.group(1).startswith("scan")):
             return match.group(1)
     pytest.fail(f"no west-edge input on M4 in the {level} LEF")
 

@@ -11,90 +11,88 @@ multiply-accumulates per cycle.
 
 ![mlp_top routed](runs/images/mlp_top_routed.png)
 
-The routed top of run `top-final` in the clean build at 4e9313b, before its
-ECO stage (`make top-image`): the eight tiles in a column, the weight SRAMs
-(W0 to W11) and activation SRAMs (A12 to A14) in the west spine, the top's
-own cells in grey and its signal wires by layer.
+The routed and recovered top of run `top-final_eco_recovered` at 8de1d96
+(`make top-image`): the eight tiles in a column, the weight SRAMs (W0 to W11)
+and activation SRAMs (A12 to A14) in the west spine, the top's own cells in
+grey and its signal wires by layer.
 
 Status
 ------
 
-The tile is **signed off**. A whole sign-off run of the recovered tile of the
-first clean build at 9d297bf (`tile-main4_recovered`, run on a copy in a
-folder of its own) ends SIGNOFF PASS. Before recovery that tile is identical
-to the earlier `tile-main4`, and the second clean build made it again with
-the same figures.
+The tile is **signed off**. Its whole sign-off run in the clean builds at
+5562455 and 8de1d96 (`tile-main4_recovered`) ends SIGNOFF PASS with the same
+figures as every earlier build.
 
-The block as a whole is **not signed off**. The closure work fixed the
-causes of the top's last misses in the RTL, the tile's views, the top's clock
-tree and the scan order (`runs/top_closure.rst`). Two `make signoff` runs
-from an empty build folder followed (`runs/clean_build.rst`). The first, at
-9d297bf, was stopped in the top's detailed route, because the clock trunk's
-double-width wires broke the layers' rectangle-only rule. The second, at
-4e9313b, with double spacing alone, routed the top with no marker left, but
-sign-off's timing of that routed top fails setup by 30.5 ps, the clock slew
-limit on 112 register clock pins and the port skew on one register, and the
-ECO stage's clock repair left 1,143 router markers. No whole sign-off run of
-the closure's top exists yet. The last one of a top, `top-final_eco` at
-ecfd07d before the closure work, ended SIGNOFF OPEN (`runs/history.md`).
+The block as a whole is **not signed off**. `make signoff` at 8de1d96
+(`runs/clean_build.rst`) built the top to GDS with no router marker, ran its
+ECO, recovery, views and a whole sign-off run: 28 checks pass, among them
+equivalence, LVS, DRC, IR drop, clock slew and port skew, the electrical
+limits and hold at every corner, and `slack` fails on five scan endpoints
+in the functional mode at SS. Two scan outputs miss their 40% budget by up
+to 91.7 ps and the scan inputs of tile 0 by up to 62.2 ps. Every functional
+path meets setup. The fix (0843da3) gives the scan ports their budget in the
+flow's own mode and ends each chain beside its port on a flop with local
+loads; its trial placement closes with no scan endpoint failing, and its
+build had not finished when this was written.
 
 The specification, with its floorplan, clocking and budgets, is
 `doc/plan.rst`; the ports and registers are specified in
 `doc/interface.rst`, the review of the plan is `doc/design_review.rst` and
 the notes for chip integration are `doc/integration.rst`. The runs are
-recorded in `runs/`, the clean build in `runs/clean_build.rst`, the closure
-work in `runs/top_closure.rst` and the status before it in
-`runs/history.md`.
+recorded in `runs/`: the clean builds in `runs/clean_build.rst`, the second
+closure pass in `runs/top_second_pass.rst`, the estimate against the
+extraction in `runs/top_estimate.rst`, the first closure pass in
+`runs/top_closure.rst` and the status before it in `runs/history.md`.
 
 Targets and results
 -------------------
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| int8 throughput | 96 MAC per cycle | 96 | top bench, `test=workload` | 46d57c8 |
-| Read address to accumulator | at most 12 cycles | 10 | top bench, measured at the ports | 46d57c8 |
-| Bench, coverage, mutants, top | pass, 90%, 26 of 30 and 14 of 20 | 16 of 16 runs, 100% lines and branches, 30 of 30 and 20 of 20 | `signoff run --only lock,design,bench,mutants,coverage` | 46d57c8 |
+| int8 throughput | 96 MAC per cycle | 96 | top sign-off bench, workload | 8de1d96 |
+| Read address to accumulator | at most 12 cycles | 10 | top sign-off bench | 8de1d96 |
+| Bench, coverage, mutants, top | pass, 90%, 26 of 30 and 14 of 20 | 16 of 16 runs, 100% lines and branches, 100% of mutants and control mutants | whole top run | 8de1d96 |
 | Bench, coverage, mutants, tile | pass, 90%, 26 of 30 and 14 of 20 | 11 of 11 runs, 100%, 29 of 30 and 20 of 20 (survivor 17 proved equivalent with `scan_en` low) | whole tile run, and `tests/equivalent_mutants/prove.sh` | d298ab1 |
-| Die area, tile | at most 4,550 um2 | 4,501.4 um2 (124.4 x 36.2 um) | `tile-main4` | 9d297bf |
-| Die area, top | at most 87,000 um2 | 86,237.8 um2 (187.0 x 461.2 um, 1:2.47) | `top-final` | 4e9313b |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS: setup +15.0 ps at SS, hold +11.2 ps at FF, 7.92 mW | whole run of `tile-main4_recovered` | 9d297bf |
-| Sign-off, top | SIGNOFF PASS | no whole run yet; before the ECO stage, `slack`, `clocks` and `electrical` fail: setup -30.5 ps at SS on 14 endpoints, hold met (+4.2 ps), clock slew at TT up to 263 ps on 112 of 5,806 pins, port skew 51.1 ps, 56 data slew misses | `signoff run --only slack,clocks,electrical` on `top-final` | 4e9313b |
-| Clock spread, top `clk` registers at SS | at most 50 ps (closure aim) | 38.7 ps after the tree (118.3 ps in the earlier `top-final`) | `top-final` | 4e9313b |
-| Hold buffers, top | one short ECO round (closure aim) | 827 after the tree and 635 at global route (7,457 after the tree in the earlier `top-final`); the ECO's clock stage took 1 h 19 min and left 1,143 router markers | `top-final`, `top-final_eco` | 4e9313b |
-| Router markers, top | none | 8,573, 686, 223, 3, 2, 2, 0 over seven iterations | `top-final` | 4e9313b |
-| Tile view insertion against sign-off | within a few ps | +1.4, +4.2 and +5.2 ps at SS, TT and FF | `scripts/read_views.sh` on the views of `tile-main4_recovered` | 9d297bf |
-| Vt mix, tile | SLVT at most 32%, RVT at least 30% | 16.2% and 69.2% before recovery, 5.2% and 76.4% after | `tile-main4_recovered` | 9d297bf |
-| Leakage at TT, tile | recovered after timing closes | 45.13 to 20.56 uW (-54.4%) | `tile-main4_recovered` | 9d297bf |
-| Vt mix and leakage, top | as above | 5.9% and 62.4% to 1.0% and 79.1%, own cells 46.51 to 25.48 uW, on the earlier top | `top-final_eco` (ecfd07d) with the recovery stage | 9d297bf |
+| Die area, tile | at most 4,550 um2 | 4,501.4 um2 (124.4 x 36.2 um) | `tile-main4` | 5562455 |
+| Die area, top | at most 87,000 um2 | 86,237.8 um2 (187.0 x 461.2 um) | `top-final_eco_recovered` | 8de1d96 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS: setup +15.0 ps at SS, hold +11.2 ps at FF, 7.92 mW | whole run of `tile-main4_recovered` (built at 5562455) | 8de1d96 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; setup at SS in the functional mode -91.7 ps on 5 scan endpoints (every other endpoint met), hold +9.0 ps at FF, 132.8 mW, IR drop 1.46% | whole run of `top-final_eco_recovered` | 8de1d96 |
+| Clock spread, top `clk` registers at SS | at most 50 ps (closure aim) | 55.1 ps after the tree stage (sign-off's skew figure over all clock pins: 147.7 ps) | `top-final` | 5562455 |
+| Clock slew at TT, top | at most 60 ps | 37.0 ps | whole run | 8de1d96 |
+| Port skew, top | at most 44.45 ps | 28.6 ps | whole run | 8de1d96 |
+| Setup, global route against route, top | within about 5 ps (closure aim) | +25.3 ps and +12.8 ps (+0.5 and -30.5 ps at 4e9313b) | `top-final` | 5562455 |
+| Tile clock pins after routing | together | -6.7 to +6.1 ps about their median (36 ps split at 4e9313b) | ECO log of `top-final_eco` | 8de1d96 |
+| ECO, top | one short round (closure aim) | clock stage and one timing round, 31 minutes, 0 router markers | `top-final_eco` | 8de1d96 |
+| Own checks | all pass | scan shift of all chains of both levels, current and IR sums, utilization and Vt mix of both levels, and flat timing at FF pass; flat timing at SS fails on 8 scan paths only (-126.3 ps), every functional path at +10.3 ps or more | `scripts/own_checks.sh` in `make signoff` | 8de1d96 |
+| View read-back, tile | pass | VIEWS PASS: 346 ports, insertion +1.4, +4.2 and +5.2 ps from sign-off's mean at SS, TT and FF | `scripts/read_views.sh` in `make signoff` | 8de1d96 |
+| View read-back, top | pass | VIEWS FAIL: pins, layers and arcs pass once the two tied-low response bits and the two resets' missing hold arcs are listed with their reasons (a later commit, run by hand on the same views); `clk` insertion at TT 7.5 ps from sign-off's mean against the check's 6 ps (-2.8 and -4.5 ps at SS and FF) | `scripts/read_views.sh` on the views of `top-final_eco_recovered` | 8de1d96 |
+| Vt mix, tile | SLVT at most 32%, RVT at least 30% | 16.2% and 69.2% before recovery, 5.2% and 76.4% after | `tile-main4_recovered` | 5562455 |
+| Leakage at TT, tile | recovered after timing closes | 45.13 to 20.56 uW (-54.4%) | `tile-main4_recovered` | 5562455 |
+| Vt mix, top | as above | SLVT 6.8% to 1.5%, RVT 56.7% to 77.0% | `top-final_eco_recovered` | 8de1d96 |
+| Leakage at TT, top's own cells | recovered after timing closes | 52.98 to 29.56 uW (-44.2%); SRAMs and tiles not counted | `top-final_eco_recovered` | 8de1d96 |
 
 Open items
 ----------
 
-- The whole sign-off of the top built on the closure's fixes, in one `make
-  signoff` from an empty build folder. The pending rows
-  `mlp_top:slack:setup/*`, `flat_timing`, `mlp_top:equiv:macros` and
-  `mlp_top:rtl:macros` stay in `signoff/pending` until such a run clears
-  them.
-- The planned tree leaves leaf nets whose registers lie beyond their leaf
-  buffer's reach (112 clock pins over the 60 ps slew limit at TT), such as
-  a leaf whose registers sit in the channels on both sides of a tile. The tree
-  stage must bound them, so that the ECO needs no clock repair.
-- Setup falls from +0.5 ps at global route to -30.5 ps after detailed route,
-  and the tiles' clock pins split into two sets 33 to 37 ps apart: the
-  trunk's routed resistance is not in the flow's estimate.
-- The ECO's whole-top detailed route stops on DRT-1231 at pins it did not
-  touch, and its third attempt left 1,143 markers, mostly M1 and M2 spacing
-  against the supply rails beside the core's west edge. The cause is not
-  known.
-- The read-back of the top's views has not run, since no top views of the
-  closure's top exist yet, and the top's recovery is recorded only on the
-  earlier top.
-- `bias`, `overflow_clear` and each tile's `overflow` still run between
-  `control_regs` and every tile on the port budgets (design review R21),
-  to be read in flat timing.
+- The scan ports' budget in the functional mode (pending row
+  `mlp_top:slack:setup/*`): at 8de1d96 the chains' last flops sat beside
+  their ports, but the port net kept the buffers that placement had put on
+  the RTL net from the tile, which took the path back to the tile and down
+  again, and the flow's own mode gave the scan ports the whole period, so no
+  repair saw them. 0843da3 fixes both.
+- Flat timing across the hierarchy (`flat_timing`, design review R21):
+  see the own checks of the clean build in `runs/clean_build.rst`.
+- `flow/scripts/scan_chains.tcl` still holds `tile_scan_output`, which the
+  top no longer calls (its replacement is in `flow/mlp_top/scan.tcl`).
+  Removing it changes an input of the tile's flow, so it waits for the next
+  tile build.
+- The top's tree spreads its `clk` registers by 55.1 ps at SS and 83.4 ps
+  at FF after the tree stage, against the closure aim of 50 ps, and needs
+  about 1,200 hold buffers.
+- Setup still falls by 12.5 ps from global route to the extracted route, and
+  the flow keeps 25 ps of margin for it (`runs/top_estimate.rst`).
 - The views' setup and hold arcs assume ideal data transitions at the
   tile's pins.
-- The top's tree balances at SS only, and the spread at FF is 45.9 ps.
 
 Release
 -------
