@@ -339,7 +339,10 @@ The faults found are all minor and concern the documents and the checks.
        budgets as the settings that missed by 9.3 ps.
      - minor
      - Left as they are until flat timing of the rebuilt top reads them. A
-       miss there gets a copy register beside each tile.
+       miss there gets a copy register beside each tile. Flat timing of the
+       top in ``make signoff`` at 8de1d96 lists none of these paths among
+       the 20 worst ``clk`` paths at SS, the last at +11.8 ps, so no copy
+       register is needed.
      - flat timing (``scripts/flat_timing.sh``)
    * - R22
      - The lockstep assertion cannot fire under legal stimulus, so it has
