@@ -86,3 +86,4 @@ top-final_eco,mlp_top,5562455,eco,+9.6,0,+9.5,0,0,,"clock stage: 10 buffers, 87-
 top-final_eco_recovered,mlp_top,8de1d96,sign-off,-91.7,,+9.0 (FF),0,0,4363,"make signoff at 8de1d96 on copies of the third build's tile and top runs (stamps matched): ECO with gates sized to ICGx3/x4, 31 min, 0 markers; recovery SLVT 6.8 to 1.5%, RVT 56.7 to 77.0%; whole run SIGNOFF FAIL, 28 checks pass (equiv, rtl, lvs, drc, ir 1.46%, clocks, electrical), slack fails on 5 scan endpoints in the func mode at SS"
 top-final,mlp_top,f4ae01d,cts,-95.5,-208.8,+15.0,,,,"scan ports at their 40% budget in the flow's mode: repair stops at -95.5 ps on 6 endpoints led by scan_out[3] (the port net's kept placement buffers); 5337 hold buffers; stopped at global route and reverted"
 top-scan3,mlp_top,0843da3,cts,+7.7,0,-48.2,,,,"trial on the placement of f4ae01d with the port's kept buffers removed and chain ends with local loads: placement repair +8.8 ps, tree +7.7 ps (2 endpoints under the margin), one scan shift hold path at -48.2 ps left by the tree stage's repair"
+top-final_eco_recovered,mlp_top,0843da3,recovery,+10.1,0,+9.3 (FF),0,0,,"make signoff at 0843da3 on the tile of 5562455 (stamps matched): route 7711, 628, 195, 7, 0 markers, setup +0.6 ps in the flow's mode; ECO clock stage 8 buffers and 3 gates sized, timing round 10 swaps and 104 cells, 0 markers, setup +1.2 ps, hold +9.3 ps; recovery in the func mode: setup +15.3 to +10.1 ps at SS, SLVT 6.8 to 1.8%, RVT 57.5 to 78.3%, no slew miss; sign-off not ended at the time of this row"

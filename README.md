@@ -32,8 +32,12 @@ in the functional mode at SS. Two scan outputs miss their 40% budget by up
 to 91.7 ps and the scan inputs of tile 0 by up to 62.2 ps. Every functional
 path meets setup. The fix (0843da3) gives the scan ports their budget in the
 flow's own mode and ends each chain beside its port on a flop with local
-loads; its trial placement closes with no scan endpoint failing, and its
-build had not finished when this was written.
+loads. Its build (`make signoff` at 0843da3, on the tile of 5562455, whose
+inputs it shares) routed with no marker, and its recovery, judged in the
+functional mode, read setup +15.3 ps at SS before and +10.1 ps after, hold
++9.3 ps at FF and no slew miss (`6_recover.rpt` of
+`top-final_eco_recovered`). Its sign-off run had not ended when this was
+written.
 
 The specification, with its floorplan, clocking and budgets, is
 `doc/plan.rst`; the ports and registers are specified in
