@@ -297,3 +297,56 @@ insertion alone. The read-back tests passed 9 of 12 in the build (the
 top's two damaged-copy tests found no M4 input in the top's LEF, whose
 coordinates have no decimals, fixed since) and 11 of 12 by hand afterwards.
 The make target ended at 23:30 with exit status 2.
+
+Build at 0843da3, sign-off at 5166ca0
+-------------------------------------
+
+The scan fix changed the top's flow but none of the tile's inputs, so
+``make signoff`` at 0843da3 started at 22:50 in a fresh clone with copies of
+the third build's tile runs and stamps, and made the top from synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Figures
+   * - Top placement
+     - 22:58
+     - 17 chains, each ``clk`` chain ending beside its port; repair +8.8 ps
+   * - Top tree
+     - 23:08
+     - leaf check passed: 647 leaves, farthest register 27.0 um, worst slew
+       41.4 ps at SS; ``clk`` spread 49.8 ps at SS and 78.7 ps at FF;
+       setup +7.7 ps; 1,056 hold buffers, one scan shift hold path left
+       at -48.2 ps
+   * - Top global route
+     - 23:16
+     - setup +8.9 ps, hold +15.0 ps, 285 hold buffers, no overflow
+   * - Top detailed route
+     - 23:41
+     - 7,711, 628, 195, 7 and 0 markers
+   * - Top final report
+     - 23:45
+     - setup +0.6 ps at SS in the flow's mode, hold -4.0 ps on scan shift
+       paths, 13 slew misses
+   * - ECO
+     - 00:08
+     - clock stage: 8 buffers, three gates sized up, 243, 9, 8 and 0
+       markers; timing round: 10 cells swapped, 104 cells added, 803, 16,
+       12 and 0 markers; setup +1.2 ps, hold +9.3 ps
+   * - Top recovery
+     - 00:28
+     - functional mode: setup at SS +15.3 to +10.1 ps, hold at FF +9.3 ps,
+       no slew miss; SLVT 6.8 to 1.8%, RVT 57.5 to 78.3%
+   * - Top views
+     - 00:35
+     - Vt report: VT PASS
+
+Its sign-off of the top failed one item alone: the pending row of the scan
+endpoints' setup held nothing any more, and sign-off asks for such a row to
+be removed. Every timing report of the run was clean. The row came out in
+5166ca0, and the run was stopped in its DRC. ``make signoff`` at 5166ca0
+then ran at 00:41 in the same clone and build folder: every stamp matched,
+so no stage was made again, and only the sign-off runs, the own checks and
+the read-back ran.
