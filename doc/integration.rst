@@ -8,10 +8,10 @@ through the connection block on its west edge.
 
 Every figure below names the run that gave it. Run ``tile-main4_recovered``
 is the tile's signed-off database, built at 5562455, and
-``top-final_eco_recovered`` the top of ``make signoff`` at 8de1d96, which
-reused that tile and its own flow from the same build and ended with scan
-ports over their budget (see "Open items"). Both are recorded in
-``runs/clean_build.rst`` and ``runs/signoff.csv``.
+``top-final_eco_recovered`` the top built at 0843da3 on that tile. Both were
+signed off by ``make signoff`` at 5166ca0, which found every stage's inputs
+unchanged and made no stage again (``runs/clean_build.rst``,
+``runs/signoff.csv``).
 
 
 Placement
@@ -118,8 +118,8 @@ registers behind it, at SS, TT and FF. The chip's clock tree treats both
 pins as sinks with these delays. Each view is written with its clock pins
 driven at the transition that a BUFx2_ASAP7_75t_R gives them in the block's
 constraints, measured on the routed top at that corner, and with no driving
-cell. The views of run ``top-final_eco_recovered`` (8de1d96) give, for
-rising edges:
+cell. The views of run ``top-final_eco_recovered`` (built at 0843da3 and
+signed off by ``make signoff`` at 5166ca0) give, for rising edges:
 
 .. list-table::
    :header-rows: 1
@@ -132,34 +132,34 @@ rising edges:
      - Register mean in sign-off (ps)
    * - SS
      - ``clk``
-     - 53.1
-     - 292.7 to 457.0
-     - 400.1
+     - 47.0
+     - 305.6 to 446.2
+     - 395.7
    * - SS
      - ``aclk``
      - 11.9
-     - 367.8 to 385.5
-     - 379.3
+     - 385.8 to 406.9
+     - 399.2
    * - TT
      - ``clk``
-     - 34.4
-     - 203.0 to 339.0
-     - 293.4
+     - 30.5
+     - 211.9 to 332.0
+     - 290.8
    * - TT
      - ``aclk``
      - 7.8
-     - 254.4 to 266.4
-     - 262.2
+     - 266.6 to 281.5
+     - 276.0
    * - FF
      - ``clk``
-     - 24.8
-     - 154.3 to 283.3
-     - 234.2
+     - 22.1
+     - 159.8 to 269.0
+     - 232.6
    * - FF
      - ``aclk``
      - 5.7
-     - 188.8 to 197.6
-     - 194.4
+     - 197.8 to 209.2
+     - 204.9
 
 The chip should balance each pin to the register mean given by sign-off,
 which is where the block's port budgets count from.
@@ -274,16 +274,16 @@ each flavour before and after, and the mix against the specification's bounds
      - ``tile-main4_recovered``, 5562455
    * - ``mlp_top``, before
      - 6.8%
-     - 36.5%
-     - 56.7%
-     - 52.98 uW (own cells)
-     - ``top-final_eco``, 8de1d96
+     - 35.7%
+     - 57.5%
+     - 53.79 uW (own cells)
+     - ``top-final_eco``, 0843da3
    * - ``mlp_top``, after
-     - 1.5%
-     - 21.5%
-     - 77.0%
-     - 29.56 uW (own cells)
-     - ``top-final_eco_recovered``, 8de1d96
+     - 1.8%
+     - 19.9%
+     - 78.3%
+     - 30.72 uW (own cells)
+     - ``top-final_eco_recovered``, 0843da3
 
 The shares count cells. The SRAMs' and the tiles' leakage is not in the
 top's figures.
@@ -348,8 +348,11 @@ What the views do not give
 Open items
 ----------
 
-- The top at 8de1d96 misses the scan ports' budget in the functional mode on
-  five endpoints (up to 91.7 ps at SS). The fix is 0843da3, whose build
-  follows. The README lists the pending rows.
-- The top's tree leaves 55.1 ps of spread between its ``clk`` registers at
-  SS and 83.4 ps at FF after the tree stage (run ``top-final`` at 5562455).
+- The read-back of the top's views (``scripts/read_views.sh``) finds the
+  ``clk`` insertion of the FF view, the midpoint of its clock tree paths
+  (214.4 ps), 8.6 ps from sign-off's register mean at the pin (223.0 ps),
+  against the check's tolerance of 6 ps. The SS and TT views come within
+  0.3 and 5.8 ps. The table above gives both figures, and the chip should
+  balance to the register mean.
+- The top's tree leaves 49.8 ps of spread between its ``clk`` registers at
+  SS and 78.7 ps at FF after the tree stage (run ``top-final`` at 0843da3).

@@ -350,3 +350,23 @@ be removed. Every timing report of the run was clean. The row came out in
 then ran at 00:41 in the same clone and build folder: every stamp matched,
 so no stage was made again, and only the sign-off runs, the own checks and
 the read-back ran.
+
+The run at 5166ca0 ended at 01:34 with exit status 2. Both sign-off runs
+ended SIGNOFF PASS: the tile with 26 checks (setup +15.0 ps at SS, hold
++11.2 ps at FF) and the top with 29 (setup +10.1 ps at SS, hold +9.3 ps at
+FF, 132.7 mW, IR drop 1.46%, clock slew at TT 36.6 ps, port skew 33.4 ps,
+0 DRC and router markers). Two own checks failed:
+
+- Flat timing at SS, setup -44.0 ps on five paths from ``scan_in[1]``,
+  ``[2]``, ``[5]``, ``[0]`` and ``[7]`` to the first scan flop inside
+  tiles 0 to 3. The top's sign-off times the tiles by their views and
+  passes these paths. Every functional path meets flat timing, the worst
+  at +10.1 ps; FF passes.
+- The read-back of the top's views, on the ``clk`` insertion at FF: the
+  view's midpoint (214.4 ps) stands 8.6 ps from sign-off's register mean at
+  the pin (223.0 ps), against 6 ps. The tile's views pass.
+
+The other own checks passed: the scan shift of all chains of both levels,
+the current and IR sums, and the utilization and Vt mix of both levels. The
+read-back tests passed 11 of 12; the top's pass test failed on the same
+insertion.

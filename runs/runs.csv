@@ -87,3 +87,5 @@ top-final_eco_recovered,mlp_top,8de1d96,sign-off,-91.7,,+9.0 (FF),0,0,4363,"make
 top-final,mlp_top,f4ae01d,cts,-95.5,-208.8,+15.0,,,,"scan ports at their 40% budget in the flow's mode: repair stops at -95.5 ps on 6 endpoints led by scan_out[3] (the port net's kept placement buffers); 5337 hold buffers; stopped at global route and reverted"
 top-scan3,mlp_top,0843da3,cts,+7.7,0,-48.2,,,,"trial on the placement of f4ae01d with the port's kept buffers removed and chain ends with local loads: placement repair +8.8 ps, tree +7.7 ps (2 endpoints under the margin), one scan shift hold path at -48.2 ps left by the tree stage's repair"
 top-final_eco_recovered,mlp_top,0843da3,recovery,+10.1,0,+9.3 (FF),0,0,,"make signoff at 0843da3 on the tile of 5562455 (stamps matched): route 7711, 628, 195, 7, 0 markers, setup +0.6 ps in the flow's mode; ECO clock stage 8 buffers and 3 gates sized, timing round 10 swaps and 104 cells, 0 markers, setup +1.2 ps, hold +9.3 ps; recovery in the func mode: setup +15.3 to +10.1 ps at SS, SLVT 6.8 to 1.8%, RVT 57.5 to 78.3%, no slew miss; sign-off not ended at the time of this row"
+tile-main4_recovered,mlp_tile,5166ca0,sign-off,+15.0,,+11.2 (FF),0,0,2597,"make signoff at 5166ca0 (no stage made again; tile built at 5562455): SIGNOFF PASS, 26 checks"
+top-final_eco_recovered,mlp_top,5166ca0,sign-off,+10.1,,+9.3 (FF),0,0,4356,"make signoff at 5166ca0 (no stage made again; top built at 0843da3): SIGNOFF PASS, 29 checks; 132.7 mW, IR 1.46%, clock slew at TT 36.6 ps, port skew 33.4 ps, 0 DRC and router markers; an earlier sign-off of the same database at 0843da3 failed only on its stale pending row"

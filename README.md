@@ -14,30 +14,27 @@ multiply-accumulates per cycle.
 The routed and recovered top of run `top-final_eco_recovered` at 8de1d96
 (`make top-image`): the eight tiles in a column, the weight SRAMs (W0 to W11)
 and activation SRAMs (A12 to A14) in the west spine, the top's own cells in
-grey and its signal wires by layer.
+grey and its signal wires by layer. The signed-off top of 0843da3 has the
+same floorplan.
 
 Status
 ------
 
-The tile is **signed off**. Its whole sign-off run in the clean builds at
-5562455 and 8de1d96 (`tile-main4_recovered`) ends SIGNOFF PASS with the same
-figures as every earlier build.
+Both levels are **signed off**: `make signoff` at 5166ca0 ends SIGNOFF PASS
+for the tile and for the top. The tile was built at 5562455 and the top at
+0843da3 on that tile, each from an empty build folder for its own stages,
+and 5166ca0 changed no input of any stage, so the run made no stage again
+and ran the sign-off runs, the own checks and the read-back of the views
+(`runs/clean_build.rst`).
 
-The block as a whole is **not signed off**. `make signoff` at 8de1d96
-(`runs/clean_build.rst`) built the top to GDS with no router marker, ran its
-ECO, recovery, views and a whole sign-off run: 28 checks pass, among them
-equivalence, LVS, DRC, IR drop, clock slew and port skew, the electrical
-limits and hold at every corner, and `slack` fails on five scan endpoints
-in the functional mode at SS. Two scan outputs miss their 40% budget by up
-to 91.7 ps and the scan inputs of tile 0 by up to 62.2 ps. Every functional
-path meets setup. The fix (0843da3) gives the scan ports their budget in the
-flow's own mode and ends each chain beside its port on a flop with local
-loads. Its build (`make signoff` at 0843da3, on the tile of 5562455, whose
-inputs it shares) routed with no marker, and its recovery, judged in the
-functional mode, read setup +15.3 ps at SS before and +10.1 ps after, hold
-+9.3 ps at FF and no slew miss (`6_recover.rpt` of
-`top-final_eco_recovered`). Its sign-off run had not ended when this was
-written.
+`make signoff` itself still fails, on two own checks. Flat timing across
+the hierarchy misses setup at SS by up to 44.0 ps on five paths from the
+`scan_in` ports to the first scan flop inside tiles 0 to 3, which the top's
+sign-off, timing each tile by its Liberty view, passes; every functional
+path meets flat timing. The read-back of the top's views finds the `clk`
+insertion of the FF view 8.6 ps from sign-off's register mean, against the
+check's tolerance of 6 ps. Release 1.0 has therefore not been made (see
+Release).
 
 The specification, with its floorplan, clocking and budgets, is
 `doc/plan.rst`; the ports and registers are specified in
@@ -51,52 +48,59 @@ extraction in `runs/top_estimate.rst`, the first closure pass in
 Targets and results
 -------------------
 
+Figures of `make signoff` at 5166ca0 unless a row names another run.
+
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| int8 throughput | 96 MAC per cycle | 96 | top sign-off bench, workload | 8de1d96 |
-| Read address to accumulator | at most 12 cycles | 10 | top sign-off bench | 8de1d96 |
-| Bench, coverage, mutants, top | pass, 90%, 26 of 30 and 14 of 20 | 16 of 16 runs, 100% lines and branches, 100% of mutants and control mutants | whole top run | 8de1d96 |
+| int8 throughput | 96 MAC per cycle | 96 | top sign-off bench, workload | 5166ca0 |
+| Read address to accumulator | at most 12 cycles | 10 | top sign-off bench | 5166ca0 |
+| Bench, coverage, mutants, top | pass, 90%, 26 of 30 and 14 of 20 | 16 of 16 runs, 100% lines and branches, 100% of mutants and control mutants | whole top run | 5166ca0 |
 | Bench, coverage, mutants, tile | pass, 90%, 26 of 30 and 14 of 20 | 11 of 11 runs, 100%, 29 of 30 and 20 of 20 (survivor 17 proved equivalent with `scan_en` low) | whole tile run, and `tests/equivalent_mutants/prove.sh` | d298ab1 |
 | Die area, tile | at most 4,550 um2 | 4,501.4 um2 (124.4 x 36.2 um) | `tile-main4` | 5562455 |
-| Die area, top | at most 87,000 um2 | 86,237.8 um2 (187.0 x 461.2 um) | `top-final_eco_recovered` | 8de1d96 |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS: setup +15.0 ps at SS, hold +11.2 ps at FF, 7.92 mW | whole run of `tile-main4_recovered` (built at 5562455) | 8de1d96 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; setup at SS in the functional mode -91.7 ps on 5 scan endpoints (every other endpoint met), hold +9.0 ps at FF, 132.8 mW, IR drop 1.46% | whole run of `top-final_eco_recovered` | 8de1d96 |
-| Clock spread, top `clk` registers at SS | at most 50 ps (closure aim) | 55.1 ps after the tree stage (sign-off's skew figure over all clock pins: 147.7 ps) | `top-final` | 5562455 |
-| Clock slew at TT, top | at most 60 ps | 37.0 ps | whole run | 8de1d96 |
-| Port skew, top | at most 44.45 ps | 28.6 ps | whole run | 8de1d96 |
-| Setup, global route against route, top | within about 5 ps (closure aim) | +25.3 ps and +12.8 ps (+0.5 and -30.5 ps at 4e9313b) | `top-final` | 5562455 |
-| Tile clock pins after routing | together | -6.7 to +6.1 ps about their median (36 ps split at 4e9313b) | ECO log of `top-final_eco` | 8de1d96 |
-| ECO, top | one short round (closure aim) | clock stage and one timing round, 31 minutes, 0 router markers | `top-final_eco` | 8de1d96 |
-| Own checks | all pass | scan shift of all chains of both levels, current and IR sums, utilization and Vt mix of both levels, and flat timing at FF pass; flat timing at SS fails on 8 scan paths only (-126.3 ps), every functional path at +10.3 ps or more | `scripts/own_checks.sh` in `make signoff` | 8de1d96 |
-| View read-back, tile | pass | VIEWS PASS: 346 ports, insertion +1.4, +4.2 and +5.2 ps from sign-off's mean at SS, TT and FF | `scripts/read_views.sh` in `make signoff` | 8de1d96 |
-| View read-back, top | pass | VIEWS FAIL: pins, layers and arcs pass once the two tied-low response bits and the two resets' missing hold arcs are listed with their reasons (a later commit, run by hand on the same views); `clk` insertion at TT 7.5 ps from sign-off's mean against the check's 6 ps (-2.8 and -4.5 ps at SS and FF) | `scripts/read_views.sh` on the views of `top-final_eco_recovered` | 8de1d96 |
+| Die area, top | at most 87,000 um2 | 86,237.8 um2 (187.0 x 461.2 um) | `top-final_eco_recovered` | 0843da3 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS: setup +15.0 ps at SS, hold +11.2 ps at FF, 7.92 mW | whole run of `tile-main4_recovered` | 5166ca0 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS: setup +10.1 ps at SS, hold +9.3 ps at FF, 132.7 mW, IR drop 1.46%, 0 DRC and router markers | whole run of `top-final_eco_recovered` | 5166ca0 |
+| Clock slew at TT, top | at most 60 ps | 36.6 ps (263 ps at 4e9313b) | whole run | 5166ca0 |
+| Port skew, top | at most 44.45 ps | 33.4 ps (51.1 ps at 4e9313b) | whole run | 5166ca0 |
+| Clock spread, top `clk` registers at SS | at most 50 ps (closure aim) | 49.8 ps after the tree stage | `top-final` | 0843da3 |
+| Setup, global route against route, top | within about 5 ps (closure aim) | +8.9 ps and +0.6 ps in the flow's mode (+0.5 and -30.5 ps at 4e9313b) | `top-final` | 0843da3 |
+| Tile clock pins after routing | together | within -6.7 to +6.1 ps of their median at 5562455 (a 36 ps split at 4e9313b) | ECO log of `top-final_eco` | 8de1d96 |
+| ECO, top | one short round (closure aim) | clock stage and one timing round, 23 minutes, 0 router markers | `top-final_eco` | 0843da3 |
+| Own checks | all pass | scan shift of all chains of both levels, current and IR sums, utilization and Vt mix of both levels, and flat timing at FF pass; flat timing at SS fails on 5 scan-in paths into the tiles (-44.0 ps), every functional path at +10.1 ps or more | `scripts/own_checks.sh` in `make signoff` | 5166ca0 |
+| View read-back, tile | pass | VIEWS PASS | `scripts/read_views.sh` in `make signoff` | 5166ca0 |
+| View read-back, top | pass | VIEWS FAIL: pins, layers and arcs pass; `clk` insertion 8.6 ps from sign-off's mean at FF against the check's 6 ps (0.3 and 5.8 ps at SS and TT) | `scripts/read_views.sh` in `make signoff` | 5166ca0 |
 | Vt mix, tile | SLVT at most 32%, RVT at least 30% | 16.2% and 69.2% before recovery, 5.2% and 76.4% after | `tile-main4_recovered` | 5562455 |
 | Leakage at TT, tile | recovered after timing closes | 45.13 to 20.56 uW (-54.4%) | `tile-main4_recovered` | 5562455 |
-| Vt mix, top | as above | SLVT 6.8% to 1.5%, RVT 56.7% to 77.0% | `top-final_eco_recovered` | 8de1d96 |
-| Leakage at TT, top's own cells | recovered after timing closes | 52.98 to 29.56 uW (-44.2%); SRAMs and tiles not counted | `top-final_eco_recovered` | 8de1d96 |
+| Vt mix, top | as above | SLVT 6.8% to 1.8%, RVT 57.5% to 78.3% | `top-final_eco_recovered` | 0843da3 |
+| Leakage at TT, top's own cells | recovered after timing closes | 53.79 to 30.72 uW (-42.9%); SRAMs and tiles not counted | `top-final_eco_recovered` | 0843da3 |
 
 Open items
 ----------
 
-- The scan ports' budget in the functional mode (pending row
-  `mlp_top:slack:setup/*`): at 8de1d96 the chains' last flops sat beside
-  their ports, but the port net kept the buffers that placement had put on
-  the RTL net from the tile, which took the path back to the tile and down
-  again, and the flow's own mode gave the scan ports the whole period, so no
-  repair saw them. 0843da3 fixes both.
-- Flat timing across the hierarchy (`flat_timing`, design review R21):
-  see the own checks of the clean build in `runs/clean_build.rst`.
+- Flat timing at SS (own-check row `flat_timing`): the paths from
+  `scan_in[0..7]` to the first scan flop inside tiles 0 to 3 miss by up to
+  44.0 ps, while sign-off of the top, which times the tiles by their views,
+  passes them. The views' arcs assume an ideal transition at the tile's
+  pin, and these pins sit 300 to 400 um from their ports on the south edge.
+- The read-back of the top's views misses its insertion tolerance at FF
+  (own-check row `read_views` in `signoff/pending`). The check compares the
+  midpoint of a view's clock tree paths with sign-off's register mean. For
+  the tile, whose taps the top aims at that midpoint, the two agree within
+  5.2 ps; the top's view spans 109 ps of clock tree paths at FF. Release 1.0
+  waits for it.
 - `flow/scripts/scan_chains.tcl` still holds `tile_scan_output`, which the
   top no longer calls (its replacement is in `flow/mlp_top/scan.tcl`).
   Removing it changes an input of the tile's flow, so it waits for the next
   tile build.
-- The top's tree spreads its `clk` registers by 55.1 ps at SS and 83.4 ps
-  at FF after the tree stage, against the closure aim of 50 ps, and needs
-  about 1,200 hold buffers.
-- Setup still falls by 12.5 ps from global route to the extracted route, and
+- The tree stage leaves the top's `clk` registers 78.7 ps apart at FF and
+  about 1,100 hold buffers, and one scan shift hold path for global route
+  to repair.
+- Setup still falls by 8.3 ps from global route to the extracted route, and
   the flow keeps 25 ps of margin for it (`runs/top_estimate.rst`).
 - The views' setup and hold arcs assume ideal data transitions at the
   tile's pins.
+- The read-back check's lists of ports without arcs or without hold have no
+  damaged-copy test of their own.
 
 Release
 -------
