@@ -137,7 +137,7 @@ judge() {
       fields["blackbox"] = 3; fields["cells"] = 2; fields["parasitics"] = 3; fields["instances"] = 3
       fields["reference"] = 3; fields["setup"] = 3; fields["hold"] = 3; fields["path"] = 5
       fields["unannotated"] = 4; fields["unconstrained"] = 2; fields["registers"] = 3; fields["arrival"] = 7; fields["runtime"] = 2
-      fields["done"] = 1
+      fields["done"] = 1; fields["shift_enable_free"] = 2
     }
     !($1 in fields) || NF != fields[$1] { failed("unparsed line " FNR ": " $0); next }
     $1 == "blackbox" && $2 > 0 { failed($2 " cells without Liberty have pins") }

@@ -92,6 +92,18 @@ source /opt/signoff/sdc.tcl
 set ::SIGNOFF_MODE $::env(SIGNOFF_MODE)
 set ::clock_tree_built 1
 source $::env(FLAT_SDC)
+# Shift mode holds scan_en at 1, and sta passes no clock edge through an
+# ICG whose SE is held at 1, so the registers behind the clock gates would
+# go untimed. Here scan_en is left free instead: every shift path is timed
+# along with the functional ones, a superset of the mode's checks.
+if {$::env(SIGNOFF_MODE) eq "shift"} {
+  set enables [get_ports -quiet scan_en]
+  if {![llength $enables]} {
+    error "shift mode: no scan_en port to leave free"
+  }
+  unset_case_analysis $enables
+  result shift_enable_free [get_full_name $enables]
+}
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 sta::set_recovery_removal_checks_enabled 1

@@ -34,16 +34,16 @@ run_check scan_top python3 scripts/scan_shift_check.py --netlist "$TOP_RUN/6_fin
 
 # FLAT TIMING
 # Both levels' final netlists with sign-off's extraction of each corner, at
-# SS and FF, where the top's sign-off writes parasitics. Shift mode is left
-# to sign-off, because plain sta leaves the registers behind the clock gates
-# untimed there.
+# SS and FF, where the top's sign-off writes parasitics, in both modes. In
+# shift mode scan_en is left free (scripts/flat_timing.tcl), since plain sta
+# leaves the registers behind the clock gates untimed with it held at 1.
 for corner in slow fast; do
   spef=SS
   [ "$corner" = fast ] && spef=FF
   run_check "flat_$corner" scripts/flat_timing.sh -top mlp_top -netlist "$TOP_SIGNOFF/layout/final.v" \
     -spef "$TOP_SIGNOFF/parasitics/$spef.spef" -sdc constraints/mlp_top.sdc \
     -block mlp_tile "$TILE_SIGNOFF/layout/final.v" "$TILE_SIGNOFF/parasitics/$spef.spef" \
-    -macro "$SRAM_LIB" -modes func -corners "$corner" -out "$LOGS/flat_$corner"
+    -macro "$SRAM_LIB" -modes "func shift" -corners "$corner" -out "$LOGS/flat_$corner"
 done
 
 # POWER

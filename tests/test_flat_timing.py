@@ -271,3 +271,25 @@ def test_routed_tile_fails_with_a_net_removed(tmp_path):
     print(result.stdout, result.stderr)
     assert result.returncode == 1
     assert "FAIL func_fast: 1 nets without parasitics (0 partly)" in result.stdout
+
+
+# SHIFT MODE
+# Shift mode leaves scan_en free, since sta passes no clock edge through an
+# ICG whose SE is held at 1; a design without that port fails the session.
+def test_shift_without_scan_enable_fails(design):
+    result = run(design, ("-modes", "shift"))
+    assert result.returncode == 1
+    assert "FAIL shift_slow:" in result.stdout
+    assert "no scan_en port to leave free" in result.stdout + result.stderr
+    assert result.stdout.rstrip().endswith("FLAT FAIL")
+
+
+def test_shift_leaves_scan_enable_free(design):
+    netlist = design / "chip.v"
+    netlist.write_text(netlist.read_text().replace("module chip (clk, aclk, d, q, a, b);",
+                                                   "module chip (clk, aclk, d, q, a, b, scan_en);\n input scan_en;"))
+    (design / "chip.spef").write_text(spef("chip", dict(TOP_NETS, scan_en=["*P scan_en I"])))
+    result = run(design, ("-modes", "shift"))
+    assert result.returncode == 0
+    assert result.stdout.rstrip().endswith("FLAT PASS")
+    assert "shift_enable_free scan_en" in (design / "out" / "shift_slow" / "results.txt").read_text()

@@ -188,3 +188,45 @@ def test_missing_view_fails(tmp_path):
     status, output = run(folder)
     assert status == 1, output
     assert f"VIEWS FAIL {LEVEL}: missing or empty file {folder / LEVEL / f'{LEVEL}_typical.lib'}" in output
+
+
+# LISTED PORTS
+# The top's lists of ports without arcs and without hold are checked against
+# the views: an arc that appears on a listed port fails the read-back.
+def pin_group(text, name):
+    start, end = group_span(text, text.index(f'pin("{name}")'))
+    return start, end, text[start:end]
+
+
+def timing_group(pin, timing_type):
+    for timing in re.finditer(r"timing\(\)", pin):
+        group_start, group_end = group_span(pin, timing.start())
+        if re.search(rf"timing_type\s*:\s*{timing_type};", pin[group_start:group_end]):
+            return pin[group_start:group_end]
+    return None
+
+
+def add_arc(path, donor, target, timing_type):
+    text = path.read_text()
+    _, _, donor_pin = pin_group(text, donor)
+    arc = timing_group(donor_pin, timing_type)
+    assert arc, f"no {timing_type} arc of {donor} in {path.name}"
+    start, end, pin = pin_group(text, target)
+    closing = pin.rindex("}")
+    path.write_text(text[:start] + pin[:closing] + arc + "\n    " + pin[closing:] + text[end:])
+
+
+def test_arc_on_port_listed_without_arcs_fails(tmp_path):
+    folder = copy_views(tmp_path, "mlp_top")
+    add_arc(folder / "mlp_top" / "mlp_top_typical.lib", "s_axi_bresp[1]", "s_axi_bresp[0]", "rising_edge")
+    status, output = run(folder, "mlp_top")
+    assert status == 1, output
+    assert "VIEWS FAIL mlp_top: s_axi_bresp[0] is listed as without arcs, but the typical view gives it" in output
+
+
+def test_hold_on_port_listed_without_hold_fails(tmp_path):
+    folder = copy_views(tmp_path, "mlp_top")
+    add_arc(folder / "mlp_top" / "mlp_top_fast.lib", "stall", "rst_n", "hold_rising")
+    status, output = run(folder, "mlp_top")
+    assert status == 1, output
+    assert "VIEWS FAIL mlp_top: rst_n is listed as without hold, but the fast view gives it a hold arc" in output

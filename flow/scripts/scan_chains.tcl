@@ -206,52 +206,6 @@ proc scan_output_pin {port_name} {
   return [$buffer findITerm A]
 }
 
-# The net from a tile's scan output to the chain's first SI, and the pin that
-# the chain's last QN must drive. A tile output straight on the port's net
-# moves to a net of its own and the port gets a buffer. Otherwise the buffer
-# behind the tile output becomes the sink, which keeps the buffers that
-# placement put towards the port.
-proc tile_scan_output {tile_output port_name} {
-  set block [ord::get_db_block]
-  set net [$tile_output getNet]
-  set name "[[$tile_output getInst] getName]/[[$tile_output getMTerm] getName]"
-  if {$net eq "NULL"} {
-    utl::error FLW 930 "$name is not connected."
-  }
-  if {[llength [$net getBTerms]] > 0} {
-    if {[[lindex [$net getBTerms] 0] getName] ne $port_name} {
-      utl::error FLW 930 "$name drives [[lindex [$net getBTerms] 0] getName], not $port_name."
-    }
-    $tile_output disconnect
-    set own [odb::dbNet_create $block "scan_tile_output_[scan_name $port_name]"]
-    $tile_output connect $own
-    return [list $own [scan_output_pin $port_name]]
-  }
-
-  set sink NULL
-  set stage $net
-  while {$stage ne "NULL" && [llength [$stage getBTerms]] == 0} {
-    set loads {}
-    foreach iterm [$stage getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-      utl::error FLW 930 "$name meets [llength $loads] loads on [$stage getName], not one buffer."
-    }
-    set inst [[lindex $loads 0] getInst]
-    if {$sink eq "NULL"} {
-      set sink [lindex $loads 0]
-    }
-    set stage [[$inst findITerm Y] getNet]
-  }
-  if {$stage eq "NULL" || [[lindex [$stage getBTerms] 0] getName] ne $port_name} {
-    utl::error FLW 930 "$name is not buffered to $port_name."
-  }
-  return [list $net $sink]
-}
-
 # Connects source -> flops -> sink_pin. The sink pin leaves whatever net it
 # was on, and tie cells left without a load go.
 proc stitch_chain {chain source flops sink_pin} {
