@@ -58,7 +58,7 @@ $(STAMP_DIR)/tile-flow: FORCE
 	STAMP_EXTRA="$(TILE_VARIANT) $(DONT_USE_CELLS)" scripts/input_stamp.sh $@ $(TILE_INPUTS)
 
 $(STAMP_DIR)/tile-views: $(STAMP_DIR)/tile-recovery FORCE
-	STAMP_EXTRA="$(TILE_CLOCK_TRANSITION)" scripts/input_stamp.sh $@ $< $(VIEW_SCRIPTS)
+	STAMP_EXTRA="$(TILE_CLOCK_TRANSITION) $(TILE_INPUT_TRANSITION)" scripts/input_stamp.sh $@ $< $(VIEW_SCRIPTS)
 
 # The top reads the tile through its views, so their content is an input.
 $(STAMP_DIR)/top-flow: $(TILE_VIEWS)/mlp_tile.lef FORCE
@@ -161,8 +161,18 @@ top-step:
 # each corner, measured first by flow/scripts/clock_port_transition.tcl.
 TILE_CLOCK_TRANSITION := slow {38.7 34.0} typical {26.6 24.5} fast {20.4 19.4}
 
+# DATA INPUTS OF THE TILE
+# The top drives each data input of a tile with at most this transition in
+# ps at each corner, and the tile's views are written at it (the transition
+# of a BUFx2_ASAP7_75t_R into about 5 fF at SS, 40 ps, scaled to the other
+# corners by that buffer's tables and rounded up). Each data input pin of
+# the views carries it as max_transition, so the top's repair buffers the
+# long nets to the far tiles, and sign-off holds the top to it.
+TILE_INPUT_TRANSITION := slow 40 typical 30 fast 25
+
 # $(1) run folder, $(2) views folder, $(3) ORFS call, $(4) corners,
-# $(5) level, $(6) clock transitions given, $(7) 1 to measure them instead
+# $(5) level, $(6) clock transitions given, $(7) 1 to measure them instead,
+# $(8) data input transitions
 define level_views
 	mkdir -p $(2)
 	for corner in $(4); do \
@@ -176,7 +186,7 @@ define level_views
 	  $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner ABSTRACT_CORNER=$$corner \
 	    ABSTRACT_SOURCE=6_final ABSTRACT_VIEW=1 ABSTRACT_CLOCK_TRANSITION='$(6)' \
-	    CLOCK_TRANSITION_FILE=$$transition_file || exit 1; \
+	    CLOCK_TRANSITION_FILE=$$transition_file ABSTRACT_INPUT_TRANSITION='$(8)' || exit 1; \
 	  cp $(1)/$(5)_$$corner.lib $(2)/$(5)_$$corner.lib; \
 	  cp $(1)/6_final.spef $(2)/$(5)_$$corner.spef; \
 	done
@@ -203,7 +213,7 @@ $(TOP_RESULTS)/6_final.gds: $(STAMP_DIR)/top-flow
 	$(TOP_ORFS) finish
 
 $(TILE_VIEWS)/mlp_tile.lef: $(TILE_RESULTS)_recovered/6_final.gds $(STAMP_DIR)/tile-views
-	$(call level_views,$(TILE_RESULTS)_recovered,$(TILE_VIEWS),$(TILE_ORFS) FLOW_VARIANT=$(TILE_VARIANT)_recovered,slow typical fast,mlp_tile,$(TILE_CLOCK_TRANSITION),)
+	$(call level_views,$(TILE_RESULTS)_recovered,$(TILE_VIEWS),$(TILE_ORFS) FLOW_VARIANT=$(TILE_VARIANT)_recovered,slow typical fast,mlp_tile,$(TILE_CLOCK_TRANSITION),,$(TILE_INPUT_TRANSITION))
 
 $(STAMP_DIR)/top-views: $(STAMP_DIR)/top-recovery FORCE
 	scripts/input_stamp.sh $@ $< $(VIEW_SCRIPTS)
@@ -402,7 +412,8 @@ top-eco: $(TOP_RESULTS)_eco/6_final.gds
 # functional mode (flow/scripts/recover_leakage.tcl), and its final report
 # and GDS are made again. The swaps keep every footprint and wire. Its
 # report, 6_recover.rpt, gives the Vt mix, slack and leakage before and
-# after. The tile recovers from its routed run, the top from its ECO copy.
+# after, and flow/scripts/mode_timing.tcl adds slack in the shift mode
+# before and after. The tile recovers from its routed run, the top from its ECO copy.
 # Swaps are tried in batches, largest saving first; a batch that breaks a
 # limit is undone and tried again cell by cell. The top's batches are larger
 # (about 14,000 candidates against the tile's 1,900), and its setup keeps
@@ -416,17 +427,23 @@ TOP_LEAKAGE_SETUP_MARGIN ?= 10
 define level_recover
 	rm -rf $(1)_recovered $(subst /results/,/logs/,$(1))_recovered $(subst /results/,/reports/,$(1))_recovered
 	cp -r $(1) $(1)_recovered
+	$(2) FLOW_VARIANT=$(3)_recovered run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_timing.tcl \
+	  RUN_LOG_NAME_STEM=6_recover_shift_before MODE_TIMING_MODE=shift MODE_TIMING_STATE=before \
+	  MODE_TIMING_DIR=$(subst /results/,/reports/,$(1))_recovered
 	$(2) FLOW_VARIANT=$(3)_recovered run RUN_SCRIPT=$(CURDIR)/flow/scripts/recover_leakage.tcl \
 	  RUN_LOG_NAME_STEM=6_recover $(4)
 	$(2) FLOW_VARIANT=$(3)_recovered do-6_report
+	$(2) FLOW_VARIANT=$(3)_recovered run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_timing.tcl \
+	  RUN_LOG_NAME_STEM=6_recover_shift_after MODE_TIMING_MODE=shift MODE_TIMING_STATE=after \
+	  MODE_TIMING_DIR=$(subst /results/,/reports/,$(1))_recovered
 	$(2) FLOW_VARIANT=$(3)_recovered do-gds
 endef
 
 $(STAMP_DIR)/tile-recovery: $(STAMP_DIR)/tile-flow FORCE
-	STAMP_EXTRA="$(TILE_LEAKAGE_BATCH)" scripts/input_stamp.sh $@ $< flow/scripts/recover_leakage.tcl
+	STAMP_EXTRA="$(TILE_LEAKAGE_BATCH)" scripts/input_stamp.sh $@ $< flow/scripts/recover_leakage.tcl flow/scripts/mode_timing.tcl
 
 $(STAMP_DIR)/top-recovery: $(STAMP_DIR)/top-eco FORCE
-	STAMP_EXTRA="$(TOP_LEAKAGE_BATCH) $(TOP_LEAKAGE_SETUP_MARGIN)" scripts/input_stamp.sh $@ $< flow/scripts/recover_leakage.tcl
+	STAMP_EXTRA="$(TOP_LEAKAGE_BATCH) $(TOP_LEAKAGE_SETUP_MARGIN)" scripts/input_stamp.sh $@ $< flow/scripts/recover_leakage.tcl flow/scripts/mode_timing.tcl
 
 $(TILE_RESULTS)_recovered/6_final.gds: $(TILE_RESULTS)/6_final.gds $(STAMP_DIR)/tile-recovery
 	$(call level_recover,$(TILE_RESULTS),$(TILE_ORFS),$(TILE_VARIANT),LEAKAGE_BATCH=$(TILE_LEAKAGE_BATCH))

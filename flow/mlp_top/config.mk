@@ -95,7 +95,13 @@ export CTS_LEAF_LIMIT = 30
 # registers exchange timed paths in both directions.
 export CLOCK_BALANCE = aclk clk
 export CLOCK_BALANCE_TOLERANCE = 6
-export CLOCK_BALANCE_BUFFER = BUFx2_ASAP7_75t_R
+# Every cell of the clock tree is LVT, like the trunk and the tree's buffers,
+# so that parallel branches scale alike from SS to FF (clock_trunk.tcl).
+export CLOCK_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
+export CTS_CLOCK_FLAVOUR = L
+# Gates are sized for slew before the balance (clock_balance.tcl), under the
+# ECO's bound of 288 ps with room for the routed wires.
+export CTS_GATE_SLEW = 200
 # The clock runs from the port down the spine in a trunk to eight bands
 # (flow/scripts/clock_trunk.tcl), the tiles on a trunk of their own along
 # their clock pins; the builder makes only the trees of register groups of
@@ -121,9 +127,9 @@ export CTS_TRUNK_GATE_MASTER = ICGx2
 export CTS_TRUNK_OTHER_NETS = aclk
 export CTS_TRUNK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_TRUNK_TRIM_TOLERANCE = 3
-export CTS_TRUNK_TRIM_ROOTS = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_R \
-  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL
-export CTS_TRUNK_TRIM_DELAYS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L
+export CTS_TRUNK_TRIM_ROOTS = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_TRUNK_TRIM_DELAYS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
 export CTS_TRUNK_NDR_SPACING = M4:M7 *2
 export CTS_TRUNK_LAYERS = M5-M7
 export CTS_CLUSTER_SIZE = 16

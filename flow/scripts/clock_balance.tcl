@@ -199,6 +199,34 @@ set clock $::env(CTS_TRUNK_CLOCK)
 set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
 estimate_parasitics -placement
 
+# GATE STRENGTH
+# Each clock gate whose output slew at SS exceeds CTS_GATE_SLEW is sized up
+# (ICGx5 at most) before anything is balanced. The ECO sized three result
+# gates from ICGx2 up to ICGx3 after the balance in make signoff at 5166ca0
+# (380 ps of slew), and their registers then came 46 ps earlier than the
+# tree had placed them, at the early end of the top's clk range.
+if {[info exists ::env(CTS_GATE_SLEW)]} {
+  set sized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^ICGx([0-9]+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size flavour]} continue
+    set pin [get_pins [$inst getName]/GCLK]
+    set before [get_property $pin slew_max]
+    if {$before <= $::env(CTS_GATE_SLEW)} continue
+    set slew $before
+    foreach larger {2 3 4 5} {
+      if {$larger <= $size} continue
+      $inst swapMaster [[ord::get_db] findMaster ICGx${larger}_ASAP7_75t_$flavour]
+      set slew [get_property $pin slew_max]
+      if {$slew <= $::env(CTS_GATE_SLEW)} break
+    }
+    utl::info FLW 995 [format "Clock gate %s: %.1f ps of slew, %.1f ps as %s." [$inst getName] $before $slew \
+      [[$inst getMaster] getName]]
+    incr sized
+  }
+  utl::info FLW 996 "$sized clock gates sized up for CTS_GATE_SLEW $::env(CTS_GATE_SLEW) ps."
+  estimate_parasitics -placement
+}
+
 # TILES
 # The leaves of the tile trunk are even, so the tiles start within a few
 # picoseconds of each other. Early ones are brought to the latest.

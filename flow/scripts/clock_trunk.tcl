@@ -251,6 +251,29 @@ foreach key [lsort [dict keys $by_band]] {
 # run h6a a gate 50 um from its registers drove its group root through the
 # ICGx1 and came 68 ps late. Gates are sized up to CTS_TRUNK_GATE_MASTER,
 # since each drives group roots over tens of microns.
+# GATE FLAVOUR
+# With CTS_CLOCK_FLAVOUR, every gate on the trunk and every SRAM gate takes
+# that flavour, the one of the trunk's and the tree's buffers. Synthesis
+# gives the gates RVT, and an RVT gate with its RVT delay buffers scales
+# from SS to FF unlike the LVT trunk beside it: in make signoff at 5166ca0
+# the gated result groups arrived at 0.49 of their SS time at FF, the free
+# groups at 0.61 to 0.64, and the top's clk registers spread over 101 ps at
+# FF against 125 at SS.
+proc trunk_gate_master {inst} {
+  if {![regexp {^ICGx([0-9]+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size flavour]} {
+    return [$inst getMaster]
+  }
+  if {[info exists ::env(CTS_CLOCK_FLAVOUR)] && $::env(CTS_CLOCK_FLAVOUR) ne ""} {
+    set flavour $::env(CTS_CLOCK_FLAVOUR)
+  }
+  regexp {^ICGx([0-9]+)$} $::env(CTS_TRUNK_GATE_MASTER) -> least
+  set master [[ord::get_db] findMaster ICGx[expr {max($size, $least)}]_ASAP7_75t_$flavour]
+  if {$master eq "NULL"} {
+    utl::error FLW 987 "No gate ICGx[expr {max($size, $least)}]_ASAP7_75t_$flavour for [$inst getName]."
+  }
+  return $master
+}
+
 # GATE CLONES
 # With CTS_TRUNK_GATE_CLONES, a gate whose registers span more than
 # CTS_TRUNK_GATE_SPAN gets a clone in each further band that holds its
@@ -272,8 +295,7 @@ if {[info exists ::env(CTS_TRUNK_GATE_CLONES)] && $::env(CTS_TRUNK_GATE_CLONES)}
     }
     set span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$span <= $::env(CTS_TRUNK_GATE_SPAN) || [dict size $by_band] < 2} continue
-    regexp {_ASAP7_75t_(R|L|SL)$} [[$gate getMaster] getName] -> flavour
-    set master [[ord::get_db] findMaster $::env(CTS_TRUNK_GATE_MASTER)_ASAP7_75t_$flavour]
+    set master [trunk_gate_master $gate]
     foreach band [lrange [lsort -integer [dict keys $by_band]] 1 end] {
       set clone [odb::dbInst_create $block $master "[$gate getName]_band$band"]
       $clone setPlacementStatus PLACED
@@ -346,9 +368,7 @@ foreach gate $gates {
     }
     lappend ::trunk_gates [list [$gate getName] [lrange $::trunk_groups $first end]]
   }
-  if {[regexp {^ICGx1_ASAP7_75t_(R|L|SL)$} [[$gate getMaster] getName] -> flavour]} {
-    $gate swapMaster [[ord::get_db] findMaster $::env(CTS_TRUNK_GATE_MASTER)_ASAP7_75t_$flavour]
-  }
+  $gate swapMaster [trunk_gate_master $gate]
 }
 
 # SRAM CLOCK GATES
@@ -357,9 +377,7 @@ foreach gate $gates {
 # tapped.
 foreach detached $::detached_gate_pins {
   set inst [[lindex $detached 0] getInst]
-  if {[regexp {^ICGx1_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
-    $inst swapMaster [[ord::get_db] findMaster $::env(CTS_TRUNK_GATE_MASTER)_ASAP7_75t_$flavour]
-  }
+  $inst swapMaster [trunk_gate_master $inst]
 }
 
 utl::info FLW 974 [format "Clock trunk: %d buffers, %d register groups, %d gates with a trunk of their own." \

@@ -400,8 +400,12 @@ if {[info exists ::env(CLOCK_BALANCE)]} {
   utl::info FLW 941 [format "%s arrives %.1f ps ahead of %s after the tree." $follower $lag $leader]
   set inserted 0
   set stage 0.0
-  while {$lag > $tolerance && $inserted < 80} {
-    set count [expr {$stage > 0 ? max(1, int($lag / $stage)) : 1}]
+  # Half the buffers that the last stage's delay asks for go in at a time:
+  # the first buffer takes over the port's long net and reads faster than
+  # those behind it (11 against 17 ps with BUFx2_ASAP7_75t_L in trial ctsA,
+  # whose single step of 25 buffers left aclk 158 ps behind clk).
+  while {$lag > $tolerance && ($stage == 0 || $lag > $stage / 2) && $inserted < 80} {
+    set count [expr {$stage > 0 ? max(1, int(0.5 * $lag / $stage)) : 1}]
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -net [$root getName] -buffer_cell $::env(CLOCK_BALANCE_BUFFER) \
         -buffer_name ${follower}_balance_$inserted
