@@ -74,20 +74,13 @@ set_output_delay {*}$outside -min 0 $result_outputs
 # Scan
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max $input_budget $scan_inputs
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
-# Unlike the other inputs, scan_in comes from no register beside the tile:
-# the top drives it from its scan port on the south edge over its own scan
-# route, and so holds it at least scan_in_min_budget after the clock's mean.
-# With a minimum of 0 the tile put three or four hold buffers behind each
-# scan_in (about 190 ps at SS), and flat timing of the top in make signoff
-# at 5166ca0 then missed setup by up to 44.0 ps from the scan ports. The
-# top's sign-off holds the top to the tile's hold arcs at these pins, which
-# the views write from the tile as built. The flow repairs hold 25 ps beyond
-# the budget: routed run main2 met hold on them after the global-route
-# repair and then missed by 8.6 ps at FF once extracted (scan_in[0] to the
-# first flop of chain 0, whose clock arrives 21 ps after the mean).
-set scan_in_min_budget 60
-set_input_delay {*}$outside -min [expr {$mode eq "flow" ? $scan_in_min_budget - 25 : $scan_in_min_budget}] \
-  [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 $scan_inputs
+# The flow repairs hold on the scan inputs 25 ps beyond the budget. Routed
+# run main2 met hold on them after the global-route repair and then missed by
+# 8.6 ps at FF once extracted (scan_in[0] to the first flop of chain 0, whose
+# clock arrives 21 ps after the mean). Sign-off reads the budget itself.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -min -25 [get_ports {scan_in[*]}]
+}
 set_output_delay {*}$outside -max $output_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
