@@ -75,6 +75,15 @@ set_output_delay {*}$outside -min 0 $result_outputs
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max $input_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
+# Unlike the other inputs, scan_in comes from no register beside the tile:
+# the top drives it from its scan port on the south edge, whose own budget
+# is 40% of the period (355.6 ps), over a route of up to about 400 um. The
+# tile therefore leaves the top 600 ps up to its pin. With 350 ps, flat
+# timing of the top in make signoff at 5166ca0 missed setup by up to
+# 44.0 ps on these paths: the route took about 230 ps and the tile kept
+# about 190 ps of hold buffers behind each scan_in.
+set scan_in_budget 600
+set_input_delay {*}$outside -max $scan_in_budget [get_ports {scan_in[*]}]
 # The flow repairs hold on the scan inputs 25 ps beyond the budget. Routed
 # run main2 met hold on them after the global-route repair and then missed by
 # 8.6 ps at FF once extracted (scan_in[0] to the first flop of chain 0, whose
