@@ -20,7 +20,10 @@ if {[info exists ::env(CTS_LEAF_SPAN)]} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set reach_limit [expr {$::env(CTS_LEAF_SPAN) / 2.0 * $dbu}]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
+    # A group root that drives its registers itself, with no tree below it,
+    # is a leaf too: in the first clean build of 259044a a one-register
+    # group of a result gate clone stood 47.2 um from its register.
+    if {![string match clkbuf_* [$inst getName]] && ![string match clock_group_* [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL"} continue
     set xs {}
