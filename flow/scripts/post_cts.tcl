@@ -8,7 +8,7 @@ set_propagated_clock [all_clocks]
 # 41 um from its registers (run cts1). A leaf buffer with a register farther
 # than half of CTS_LEAF_SPAN moves to its registers' centroid, ahead of the
 # balance, and is legalised with the repair.
-if {[info exists ::env(CTS_LEAF_SPAN)]} {
+proc relocate_leaves {} {
   set macro_boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -62,6 +62,10 @@ if {[info exists ::env(CTS_LEAF_SPAN)]} {
     incr moved
   }
   utl::info FLW 947 "$moved leaf buffers moved to the centroid of their registers."
+  return $moved
+}
+if {[info exists ::env(CTS_LEAF_SPAN)]} {
+  relocate_leaves
 }
 
 # MACRO CLOCKS
@@ -436,6 +440,15 @@ estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
+
+# Leaves once more, since the repair's legalisation can leave a leaf driver
+# far from its registers: in the first clean build of 259044a a group root
+# that drove one register directly stood 47.2 um from it after the repair,
+# where the first pass had found none to move.
+if {[info exists ::env(CTS_LEAF_SPAN)] && [relocate_leaves]} {
+  detailed_placement
+  check_placement -verbose
+}
 
 # TREE
 # Arrival at the registers, clock gates and macros left out.
