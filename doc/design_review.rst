@@ -352,3 +352,35 @@ The faults found are all minor and concern the documents and the checks.
        tile 0's readout marker on its way to the result unit. The
        assertion then fails every bench run.
      - ``signoff run --only faults`` at the top, bench fails on the fault
+   * - R23
+     - Flat timing of both levels' sign-off netlists at SS missed setup by
+       up to 44.0 ps on the paths from the ``scan_in`` ports into tiles 0
+       to 3 (``make signoff`` at 5166ca0), while each level passed its own
+       sign-off. The tile's views assumed an ideal transition at every data
+       input, and the scan nets reached the tiles with up to 97 ps; the
+       tile budgeted ``scan_in`` like an input driven from beside it
+       (350 ps outside), while the top's port budget (355.6 ps) and its
+       route of about 230 ps came before the pin.
+     - serious
+     - The tile's views bound each data input to 40, 30 and 25 ps at SS, TT
+       and FF, with setup arcs written at the bound and hold arcs at an
+       ideal transition, so the top's repair and sign-off hold the top to
+       it; the tile leaves the top 600 ps up to its ``scan_in`` pins
+       (``runs/release_pass.rst``).
+     - flat timing (``scripts/flat_timing.sh``) in ``make signoff``, at SS
+       and FF in both modes, in the release build at efec4c6 (running when
+       this row was written)
+   * - R24
+     - The top's ``clk`` view at FF gave an insertion 8.6 ps from the
+       registers' mean, since the top's tree was balanced at SS alone: RVT
+       gates and delay buffers on the gated branches scaled from SS to FF
+       unlike the LVT trunk (0.49 against 0.62 of their SS time), and the
+       ECO sized three result gates up after the balance, which took their
+       registers 46 ps early.
+     - minor
+     - Every clock cell of the top is LVT, and gates are sized for slew
+       before the balance (``runs/release_pass.rst``). On the placement of
+       the build at 0843da3 the tree stage's spread fell from 49.8 to
+       21.6 ps at SS and from 78.7 to 36.2 ps at FF (trial ``top-ctsA``).
+     - ``scripts/read_views.sh`` in ``make signoff``, in the release build
+       at efec4c6 (running when this row was written)

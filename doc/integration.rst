@@ -261,17 +261,17 @@ each flavour before and after, and the mix against the specification's bounds
      - Leakage at TT
      - Run
    * - ``mlp_tile``, before
-     - 16.2%
+     - 16.6%
      - 14.5%
-     - 69.2%
-     - 45.13 uW
-     - ``tile-main4``, 5562455
+     - 68.9%
+     - 46.05 uW
+     - ``tile-main4``, efec4c6
    * - ``mlp_tile``, after
-     - 5.2%
-     - 18.4%
-     - 76.4%
-     - 20.56 uW
-     - ``tile-main4_recovered``, 5562455
+     - 5.4%
+     - 18.5%
+     - 76.1%
+     - 21.48 uW
+     - ``tile-main4_recovered``, efec4c6
    * - ``mlp_top``, before
      - 6.8%
      - 35.7%
@@ -338,9 +338,17 @@ What the views do not give
 
 - The SRAM model is typical-only. Every figure of a path to or from an SRAM,
   and the top's views and power, are estimates (see above).
-- The setup and hold arcs of both levels' Liberty views are characterized
-  with ideal data transitions at the pins. A slow edge from the chip's
+- The setup and hold arcs of the top's Liberty views are characterized
+  with ideal data transitions at its pins. A slow edge from the chip's
   driver adds its own delay, which the chip must time itself.
+- The tile's views bound the transition at each of its data inputs to 40,
+  30 and 25 ps at SS, TT and FF (``max_transition`` on each pin). Their
+  setup and recovery arcs are written at that transition and their hold
+  and removal arcs at an ideal one, so each arc holds for any transition up
+  to the bound, and the top's repair and sign-off hold the top's nets to it.
+- The tile gives ``scan_in`` an input budget of 600 ps after the clock's
+  mean, in place of 350 ps, since the top drives it from its scan port on
+  the south edge over a route of up to about 400 um.
 - The views give one insertion delay range per clock pin. Skew between the
   block's registers beyond that range is not modelled, so the chip must not
   rely on it.

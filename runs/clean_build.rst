@@ -370,3 +370,96 @@ The other own checks passed: the scan shift of all chains of both levels,
 the current and IR sums, and the utilization and Vt mix of both levels. The
 read-back tests passed 11 of 12; the top's pass test failed on the same
 insertion.
+
+Release builds, 219b78c to efec4c6
+----------------------------------
+
+These builds carry the release pass (``runs/release_pass.rst``): bounded
+tile input transitions in the tile's views, the tile's ``scan_in`` budget,
+LVT clock cells and slew-sized gates in the top's tree, and the shift mode
+in the recovery report and in flat timing. Each ran ``make signoff
+NUM_CORES=12 SIGNOFF_JOBS=14 TILE_SIGNOFF_JOBS=3 SIGNOFF_ARGS=--record`` in a
+fresh clone with ``build`` linked to an empty folder, and nothing was copied
+in.
+
+- 219b78c, started at 02:39, stopped by hand at the tile's recovery when the
+  landing checks of the same commit failed the tile's early sign-off run:
+  its ``sdc`` check holds every input's minimum delay at or below 0, and the
+  commit gave ``scan_in`` a minimum of 60 ps. Taken back in 019203b; the
+  tile's ``scan_in`` budget became a 600 ps maximum instead (259044a), and
+  the tile's early run then passed ``sdc`` (20 of 20).
+- 259044a, started at 03:02:44. The tile reached GDS at 03:22, its
+  recovery report at 03:26 and its views at 03:27, and its sign-off ended
+  at 03:38 with SIGNOFF PASS (26 checks; setup +12.8 ps at SS, hold
+  +10.7 ps at FF, 7.95 mW). The top's placement ended at 03:36 (repair put
+  723 buffers on 671 nets for 677 slew misses, against 54 in the build at
+  0843da3, whose tile views bounded no pin). The tree stage stopped at 03:44 on its leaf check:
+  a group root of a result gate clone drove its one register directly,
+  47.2 um away. Exit status 2 at 03:44:52.
+- 03e1c83, started at 03:59:46, moved group roots that drive registers
+  directly with the leaf buffers at the start of the tree stage. Run by hand
+  at 3 threads on the placement of 259044a, that pass moved none and the
+  leaf check failed again, so the build was stopped at 04:08, in the tile's
+  flow. (In the release build at 12 threads the same first pass moved the
+  three roots and the second pass none: the tree differs with the thread
+  count.)
+- efec4c6 moves leaves once more after the tree stage's repair. On the
+  placement of 259044a (at 14 threads) this second pass moved three group
+  roots, and the
+  leaf check passed (651 leaves, farthest register 27.1 um, worst slew
+  42.9 ps at SS; ``clk`` spread 21.4 ps at SS and 37.1 ps at FF). Its
+  build started at 04:20:09.
+
+Release build, efec4c6
+~~~~~~~~~~~~~~~~~~~~~~
+
+Started at 04:20:09. Times are those at which each stage's result first
+appeared in the build folder (read every 20 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Figures
+   * - Tile synthesis to GDS
+     - 04:39
+     - global route +12.6 ps in the flow's mode; 1,218 hold buffers after
+       the tree, 58 at global route
+   * - Tile recovery
+     - 04:43
+     - functional mode: setup at SS +12.4 to +12.8 ps, hold at FF +10.7 ps;
+       shift mode: hold at FF +11.9 ps; SLVT 16.6 to 5.4%, RVT 68.9 to
+       76.1%, leakage at TT 46.05 to 21.48 uW
+   * - Tile views
+     - 04:46
+     - data inputs bounded at 40, 30 and 25 ps; VT PASS
+   * - Tile sign-off (3 jobs, beside the top's flow)
+     - 04:57
+     - SIGNOFF PASS, 26 checks: setup +12.8 ps at SS, hold +10.7 ps at FF,
+       7.95 mW
+   * - Top placement
+     - 04:54
+     - 677 slew misses, 723 buffers on 671 nets; repair +0.1 ps
+   * - Top tree
+     - 05:04
+     - leaf passes moved 3 and 0 group roots; leaf check passed: 651
+       leaves, farthest register 27.1 um, worst slew 42.9 ps at SS; ``clk``
+       spread 21.4 ps at SS and 37.1 ps at FF; ``aclk`` 2.8 ps from ``clk``;
+       5,479 hold buffers
+   * - Top global route
+     - 05:18
+     - setup -48.8 ps on two endpoints (``scan_in[0]`` of tiles 0 and 1),
+       679 hold buffers, no overflow
+   * - Top detailed route and final report
+     - 05:56
+     - 0 markers; setup -19.2 ps at SS in the flow's mode (``scan_in[0]``
+       into tile 0)
+   * - ECO
+     - 06:32
+     - clock stage: 6 buffers at far register groups, no gate over the slew
+       bound, tiles' clock pins within -1.9 to +2.6 ps of their median;
+       timing round: two setup splits on the ``scan_in[0]`` route (53.3 and
+       40.8 ps of wire) and five slew splits, 40 cells, 0 markers; setup
+       +10.7 ps in the flow's mode, TNS 0; two tile pins 0.52 and 0.14 ps
+       over their 40 ps bound in the flow's final report

@@ -89,3 +89,11 @@ top-scan3,mlp_top,0843da3,cts,+7.7,0,-48.2,,,,"trial on the placement of f4ae01d
 top-final_eco_recovered,mlp_top,0843da3,recovery,+10.1,0,+9.3 (FF),0,0,,"make signoff at 0843da3 on the tile of 5562455 (stamps matched): route 7711, 628, 195, 7, 0 markers, setup +0.6 ps in the flow's mode; ECO clock stage 8 buffers and 3 gates sized, timing round 10 swaps and 104 cells, 0 markers, setup +1.2 ps, hold +9.3 ps; recovery in the func mode: setup +15.3 to +10.1 ps at SS, SLVT 6.8 to 1.8%, RVT 57.5 to 78.3%, no slew miss; sign-off not ended at the time of this row"
 tile-main4_recovered,mlp_tile,5166ca0,sign-off,+15.0,,+11.2 (FF),0,0,2597,"make signoff at 5166ca0 (no stage made again; tile built at 5562455): SIGNOFF PASS, 26 checks"
 top-final_eco_recovered,mlp_top,5166ca0,sign-off,+10.1,,+9.3 (FF),0,0,4356,"make signoff at 5166ca0 (no stage made again; top built at 0843da3): SIGNOFF PASS, 29 checks; 132.7 mW, IR 1.46%, clock slew at TT 36.6 ps, port skew 33.4 ps, 0 DRC and router markers; an earlier sign-off of the same database at 0843da3 failed only on its stale pending row"
+top-base-grt,mlp_top,5166ca0,flat at grt,-32.7,-133.8,+6.1,,,,"flat timing (scripts/flat_timing.sh, func and shift) of the signed-off build's global-route database (built at 0843da3) with global-routing parasitics and the signed-off tile: SS setup -32.7 ps on scan_in paths into tiles 0 to 3, hold +6.1 ps; FF setup +148.3 ps, hold +12.2 ps in both modes"
+top-ctsA,mlp_top,219b78c,cts,,,,,,,"trial on the placement of the 0843da3 build: LVT clock cells and gates sized for 200 ps of slew before the balance (6 gates, the band-4 result gates from 381 and 359 ps to ICGx4_ASAP7_75t_L): clk spread 21.6 ps at SS and 36.2 ps at FF at the tree stage (49.8 and 78.7 before); the aclk balance put 26 LVT buffers in one step and left aclk 158 ps behind clk, so its 5,059 hold buffers are not comparable"
+top-grtB,mlp_top,219b78c,cts,,,,,,,"trial from the global placement of the 0843da3 build with the tile views bounded at 40/30/25 ps and the converging aclk balance: 2,209 slew misses at placement, 2,876 buffers on 2,205 nets (+0.6% area); tree: clk spread 26.2 ps at SS and 40.1 ps at FF, aclk -1.7 ps; 5,163 hold buffers, repair ended at +15.0 ps"
+top-grtB,mlp_top,219b78c,grt,-7.4,-16.3,,0,,,"flow mode at global route: 7 endpoints at tile scan_in pins (scan_in[2] into tile 1 worst); 683 hold buffers; flat timing at grt with the signed-off tile (350 ps scan budget): SS setup -24.7 ps on scan_in paths, hold +22.5 ps; FF setup +148.5 ps, hold +6.8 ps; tiles 4 to 7 about 25 ps later than tiles 0 and 1 at SS"
+top-final,mlp_top,259044a,place,+0.1,0,,,,,"release build attempt (make signoff, empty build folder, 12 threads): tile SIGNOFF PASS (setup +12.8 ps, hold +10.7 ps at FF, 7.95 mW); top placement: 677 slew misses, 723 buffers on 671 nets; tree stopped by the leaf check (one group root 47.2 um from its register)"
+top-final,mlp_top,efec4c6,cts,,,,,,,"tree stage of efec4c6's scripts run by hand on the placement of 259044a: second leaf pass moved 3 group roots; leaf check passed (651 leaves, 27.1 um, 42.9 ps at SS); clk spread 21.4 ps at SS and 37.1 ps at FF, aclk spread 3.7 ps, aclk -2.8 ps from clk"
+top-final,mlp_top,efec4c6,grt,-48.8,-51.0,+15.0,0,,,"tree and global route of efec4c6's scripts on the placement of 259044a (3 threads): 5,479 hold buffers at the tree, 679 at grt; two endpoints miss, the scan_in[0] pins of tiles 0 and 1; flat timing at grt with the tile of 259044a: SS -53.9 ps (scan_in[0] to tile 0) and -6.1 ps (scan_in[2] to tile 1), next +12.8 ps, hold +15.5 ps; macros -7.3 ps and aclk +2.1 ps from the clock's mean"
+top-split,mlp_top,efec4c6,grt,-8.2,,,,,,"trial on that global-route database: a BUFx12f_ASAP7_75t_SL half way along each wire of more than 20 ps on the failing paths (6 wires), legalised, incremental global route: -48.8 to -8.2 ps; with a 12 ps threshold (7 wires) -23.6 ps"

@@ -122,3 +122,46 @@ M = 4 is still nearest to the estimate, now 28% under it in logic cells
 (M = 3 is 43% under), and the whole block at M = 4 comes to about 165,000
 cells, 20% under the 206,000 of the requirements. The estimate is not met
 either way, and we keep M = 4.
+
+Placed size of the release build
+--------------------------------
+
+The block as placed and routed in the release build (efec4c6,
+``runs/clean_build.rst``), counted by ``scripts/utilization.tcl`` without
+taps, fill and decaps, against the requirements' estimate of about 206,000
+cells. The tile keeps ``MULTIPLIERS_PER_TILE = 4``: four fracturable
+24 x 24 multipliers a tile give the required 96 int8 multiply-accumulates
+per cycle across eight tiles, and M = 4 stayed the nearest to the estimate
+at every count above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Tile
+     - Eight tiles
+     - Top's own cells
+     - Whole block
+   * - Synthesis (sign-off's ``synth_cells``)
+     - 17,882
+     - 143,056
+     - 18,831
+     - 161,887
+   * - Placement (``3_place.odb``)
+     - 18,459
+     - 147,672
+     - 25,709
+     - 173,381
+   * - Routed, after the ECO (``6_final.odb`` of the ECO run; recovery swaps flavours only)
+     - 19,975
+     - 159,800
+     - 34,494
+     - 194,294
+
+The routed block is 5.7% under the estimate (194,294 against 206,000). The top's own cells
+grew by 36.5% from synthesis to placement, through the scan stage, the
+ports' buffers and the placement repair, which alone put 723 buffers on 671
+nets (677 slew misses, against 54 in the build at 0843da3, whose tile views
+bounded no input); this
+growth was not counted by cause. The tree stage's hold repair added 5,479
+buffers more.
