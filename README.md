@@ -29,12 +29,16 @@ characterized at that bound, the tile leaves the top 600 ps up to its
 sized for slew before the balance, and the recovery report and flat timing
 cover the shift mode.
 
-At the time of this record the release build had ended the tile's
-sign-off with SIGNOFF PASS (26 checks; setup +12.8 ps at SS, hold +10.7 ps
-at FF, 7.95 mW) and the top's flow through its ECO, with setup at +10.7 ps
-and TNS 0 in the flow's mode, 0 router markers and the tiles' clock pins
-within 2.6 ps of their median. The top's leakage recovery, its views and
-sign-off, the own checks and the read-back of the views were still running.
+In that run the tile's sign-off ended SIGNOFF PASS (26 checks; setup
++12.8 ps at SS, hold +10.7 ps at FF, 7.95 mW). The top's sign-off passed 28
+checks, slack among them (setup +10.1 ps at SS, hold +10.2 ps at FF,
+133.6 mW), and failed one: `electrical`, on two tile pins whose transition
+at SS, 40.52 ps at `g_tile[4].u_tile/activation[38]` and 40.16 ps at
+`g_tile[1].u_tile/bias[32]`, exceeds the 40 ps that the tile's views now
+give every data input. The ECO's repair left them (its wire splits work to a
+fixed bound, not to the pins' own limits). The top is therefore not signed
+off in this build, and release 1.0 has not been made. The own checks and the
+read-back of the views were still running when this record was written.
 
 Until that run, the last `make signoff` that passed both sign-off runs was
 at 5166ca0 (tile built at 5562455, top at 0843da3), which failed its own
@@ -62,20 +66,20 @@ build folder (`runs/clean_build.rst`), unless a row names another run.
 |---|---|---|---|---|
 | int8 throughput | 96 MAC per cycle | 96 | top sign-off bench, workload | 5166ca0 |
 | Read address to accumulator | at most 12 cycles | 10 | top sign-off bench | 5166ca0 |
-| Bench, coverage, mutants, top | pass, 90%, 26 of 30 and 14 of 20 | 16 of 16 runs, 100% lines and branches, 100% of mutants and control mutants at 5166ca0; running in the release build | whole top run | 5166ca0 |
+| Bench, coverage, mutants, top | pass, 90%, 26 of 30 and 14 of 20 | 16 of 16 runs, 100% lines and branches, 100% of mutants and control mutants at 5166ca0; the release build's bench and mutants pass (16 of 16 bench items, 2 of 2 mutant items) | whole top run | 5166ca0, efec4c6 |
 | Bench, coverage, mutants, tile | pass, 90%, 26 of 30 and 14 of 20 | 11 of 11 runs, 100%, 29 of 30 and 20 of 20 (survivor 17 proved equivalent with `scan_en` low) | whole tile run, and `tests/equivalent_mutants/prove.sh` | d298ab1 |
 | Die area, tile | at most 4,550 um2 | 4,501.4 um2 (124.4 x 36.2 um) | `tile-main4` | efec4c6 |
 | Die area, top | at most 87,000 um2 | 86,237.8 um2 (187.0 x 461.2 um) | `top-final_eco_recovered` | efec4c6 |
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS: setup +12.8 ps at SS, hold +10.7 ps at FF, 7.95 mW | whole run of `tile-main4_recovered` | efec4c6 |
-| Sign-off, top | SIGNOFF PASS | running in the release build | whole run of `top-final_eco_recovered` | efec4c6 |
-| Clock slew at TT, top | at most 60 ps | running in the release build | whole run | efec4c6 |
-| Port skew, top | at most 44.45 ps | running in the release build | whole run | efec4c6 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on `electrical` alone: two tile pins at 40.52 and 40.16 ps against their 40 ps bound at SS; 28 checks pass, setup +10.1 ps at SS, hold +10.2 ps at FF, 133.6 mW | whole run of `top-final_eco_recovered` | efec4c6 |
+| Clock slew at TT, top | at most 60 ps | 39.1 ps | whole run | efec4c6 |
+| Port skew, top | at most 44.45 ps | 22.7 ps (33.4 ps at 5166ca0) | whole run | efec4c6 |
 | Clock spread, top `clk` registers | at most 50 ps (closure aim) | 21.4 ps at SS and 37.1 ps at FF after the tree stage (49.8 and 78.7 ps at 0843da3) | `top-final` | efec4c6 |
 | Tile clock pins after routing | together | within -1.9 to +2.6 ps of their median | ECO log of `top-final_eco` | efec4c6 |
 | ECO, top | one short round (closure aim) | clock stage (6 buffers, no gate sized) and one timing round (2 setup and 5 slew splits, 40 cells), 0 router markers; setup -19.2 to +10.7 ps in the flow's mode | `top-final_eco` | efec4c6 |
-| Own checks | all pass | running in the release build | `scripts/own_checks.sh` in `make signoff` | efec4c6 |
-| View read-back, tile | pass | running in the release build | `scripts/read_views.sh` in `make signoff` | efec4c6 |
-| View read-back, top | pass | running in the release build | `scripts/read_views.sh` in `make signoff` | efec4c6 |
+| Own checks | all pass | running when this record was written (scan shift of the tile passed) | `scripts/own_checks.sh` in `make signoff` | efec4c6 |
+| View read-back, tile | pass | running when this record was written | `scripts/read_views.sh` in `make signoff` | efec4c6 |
+| View read-back, top | pass | running when this record was written | `scripts/read_views.sh` in `make signoff` | efec4c6 |
 | Vt mix, tile | SLVT at most 32%, RVT at least 30% | 16.6% and 68.9% before recovery, 5.4% and 76.1% after | `tile-main4_recovered` | efec4c6 |
 | Leakage at TT, tile | recovered after timing closes | 46.05 to 21.48 uW (-53.4%) | `tile-main4_recovered` | efec4c6 |
 | Vt mix, top | as above | SLVT 7.2% to 1.2%, RVT 51.1% to 79.2% | `top-final_eco_recovered` | efec4c6 |
@@ -90,16 +94,13 @@ worst setup and hold paths of both levels' sign-off are in
 Open items
 ----------
 
-- The release build at efec4c6 was still running when this record was
-  written: it had ended the tile's sign-off (SIGNOFF PASS) and the top's
-  flow through its ECO, and was in the top's leakage recovery. The top's
-  sign-off, the own checks and the read-back of the views follow in that
-  run; rows marked "running" wait for them.
 - Two tile pins, ``g_tile[1]`` ``bias[32]`` and ``g_tile[4]``
   ``activation[38]``, reach 40.7 and 40.6 ps at SS after the top's ECO,
-  over the 40 ps bound of the tile's views, which sign-off's electrical
-  check holds. The ECO's wire splits work to a fixed bound and not to the
-  pins' own limits (``runs/release_pass.rst``).
+  over the 40 ps bound of the tile's views, and sign-off's electrical check
+  fails the top on them (40.52 and 40.16 ps in its own extraction). The
+  ECO's wire splits work to a fixed bound and not to the pins' own limits
+  (``runs/release_pass.rst``); the ECO stage should repair to each pin's
+  limit.
 - The scan-in route to tiles 0 and 1 closes only in the ECO, by splitting
   two long wires (setup -19.2 ps after routing, +10.7 ps after the ECO in
   the flow's mode). Splitting the long wires of failing paths at global
@@ -117,12 +118,13 @@ Open items
 Release
 -------
 
-No release has been made yet. Release 1.0 is the commit whose `make
+No release has been made. The release build at efec4c6 ended with the top's
+sign-off failing its electrical check on two pins (Status). Release 1.0 is
+the commit whose `make
 signoff` from a clean checkout with an empty build folder, every stage made
 in that run, ends SIGNOFF PASS at both levels with every own check passing
 or its miss backed by three recorded attempts, as `signoff/pending` lists
-them. The candidate is efec4c6, whose build was running when this record
-was written (Status). `make views` rebuilds every hand-off view from that
+them. `make views` rebuilds every hand-off view from that
 build, and `make views-check` reads them back.
 
 Using it
