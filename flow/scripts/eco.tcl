@@ -143,28 +143,71 @@ proc split_clock_group {net group index} {
 # clock nets alone. The tree stage makes them ICGx2, and a cloned gate that
 # drives eight group roots over 80 um saw 457 ps (run final at 5562455).
 # Each gate up to ICGx4 whose output slew is within ECO_SLEW_MARGIN percent
-# of the limit takes the smallest larger size of its family that brings it
+# of its limit takes the smallest larger size of its family that brings it
 # under that bound.
-proc slew_bound {} {
-  set limit [sta::max_slew_check_limit]
-  if {!($limit > 0.0)} { utl::error FLW 971 "ECO: no slew limit is set." }
+#
+# SLEW LIMITS
+# Each pin is held to its own limit: the cells' 320 ps, and the 40 ps (at
+# SS) that the tile's views give each data input. One bound for all, taken
+# from the pin of least slack, left two tile pins at 40.7 and 40.6 ps after
+# the ECO of the release build at efec4c6, and sign-off failed the top on
+# them. The limits are read from the timer's own slew report, in order of
+# slack, until the last pin read has more slack than the margin of the
+# largest limit, so that no pin left out can be within its margin.
+proc read_slew_limits {} {
+  set file $::env(REPORTS_DIR)/6_eco_slew_limits.txt
+  for {set count 20000} {1} {set count [expr {$count * 4}]} {
+    report_check_types -max_slew -max_count $count > $file
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set limits {}
+    set rows 0
+    set last_slack -1e30
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} [string trim $line] \
+            -> name limit slew slack]} continue
+      incr rows
+      set last_slack $slack
+      if {![dict exists $limits $name] || $limit < [dict get $limits $name]} {
+        dict set limits $name $limit
+      }
+    }
+    if {!$rows} { utl::error FLW 971 "ECO: the slew report gave no pin with a limit." }
+    set largest [tcl::mathfunc::max {*}[dict values $limits]]
+    if {$rows < $count || $last_slack > $largest * $::env(ECO_SLEW_MARGIN) / 100.0} break
+  }
+  set ::slew_limit_default $largest
+  set ::slew_limits $limits
+  set tight 0
+  dict for {name limit} $limits {
+    if {$limit < $largest} { incr tight }
+  }
+  utl::info FLW 972 [format "ECO: slew limits of %d pins read (%d rows); %d of them under the largest limit, %.1f ps." \
+    [dict size $limits] $rows $tight $largest]
+}
+
+# A pin's bound: its limit less ECO_SLEW_MARGIN percent. A pin that the
+# report left out has more slack than the largest limit's margin.
+proc pin_slew_bound {name} {
+  set limit $::slew_limit_default
+  if {[dict exists $::slew_limits $name]} { set limit [dict get $::slew_limits $name] }
   return [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 }
 
 proc weak_clock_gates {} {
-  set bound [slew_bound]
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^ICGx[1-4]_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]} continue
     set slew [get_property [get_pins [$inst getName]/GCLK] slew_max]
-    if {$slew > $bound} { lappend gates [list $inst $slew] }
+    if {$slew > [pin_slew_bound [$inst getName]/GCLK]} { lappend gates [list $inst $slew] }
   }
   return $gates
 }
 
 proc size_up_gate {inst} {
   regexp {^ICGx([1-4])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> current flavour
-  set bound [slew_bound]
+  set bound [pin_slew_bound [$inst getName]/GCLK]
   foreach size {2 3 4 5} {
     if {$size <= $current} continue
     set master [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_$flavour]
@@ -545,9 +588,11 @@ proc long_wire_plans {} {
     if {$delay <= $::env(ECO_SPLIT_DELAY)} continue
     dict lappend plans [$net getName] [list $name [format "setup, %.1f ps of wire" $delay] setup]
   }
-  # Slew: far loads over the bound on any data net.
+  # Slew: loads over their bound on any data net; those held to the
+  # largest limit only where they lie more than ECO_SPLIT_LENGTH um from
+  # their driver, those with a tighter limit of their own (the tiles' data
+  # inputs) at any distance.
   set reach [expr {$::env(ECO_SPLIT_LENGTH) * $dbu}]
-  set bound [slew_bound]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
     set driver [$net getFirstOutput]
@@ -555,12 +600,14 @@ proc long_wire_plans {} {
     lassign [$driver getAvgXY] ok dx dy
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      lassign [$iterm getAvgXY] ok lx ly
-      if {abs($lx - $dx) + abs($ly - $dy) <= $reach} continue
       set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set name [get_full_name $pin]
+      set tight [expr {[dict exists $::slew_limits $name] && [dict get $::slew_limits $name] < $::slew_limit_default}]
+      lassign [$iterm getAvgXY] ok lx ly
+      if {!$tight && abs($lx - $dx) + abs($ly - $dy) <= $reach} continue
       if {[sta::is_clock $pin]} continue
       set slew [get_property $pin slew_max]
-      if {$slew <= $bound} continue
+      if {$slew <= [pin_slew_bound $name]} continue
       dict lappend plans [$net getName] [list [get_full_name $pin] [format "slew %.1f ps" $slew] slew]
     }
   }
@@ -694,11 +741,13 @@ proc local_setup_buffers {} {
 # legalised, and the nets whose pins changed are routed again.
 set stage $::env(ECO_STAGE)
 set ::eco_net_names {}
+read_slew_limits
 if {$stage eq "clock"} {
   set far_groups [far_clock_groups]
   utl::info FLW 965 "ECO: [llength $far_groups] groups of registers lie beyond $::env(ECO_LEAF_REACH) um of their clock leaf buffer."
   set weak_gates [weak_clock_gates]
-  utl::info FLW 975 [format "ECO: %d clock gates over the slew bound of %.1f ps." [llength $weak_gates] [slew_bound]]
+  utl::info FLW 975 [format "ECO: %d clock gates over the slew bound of %.1f ps." [llength $weak_gates] \
+    [expr {$::slew_limit_default * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]]
   set leaf_plans [late_port_leaves]
   utl::info FLW 976 "ECO: [llength $leaf_plans] clock leaves to be driven from higher up."
   set tap_plans [late_macro_taps]
