@@ -368,8 +368,9 @@ The faults found are all minor and concern the documents and the checks.
        it; the tile leaves the top 600 ps up to its ``scan_in`` pins
        (``runs/release_pass.rst``).
      - flat timing (``scripts/flat_timing.sh``) in ``make signoff``, at SS
-       and FF in both modes, in the release build at efec4c6 (running when
-       this row was written)
+       and FF in both modes, open: the results of the release build at
+       efec4c6 were lost with its machine, and the build at 4b33914 was
+       stopped in the ECO
    * - R24
      - The top's ``clk`` view at FF gave an insertion 8.6 ps from the
        registers' mean, since the top's tree was balanced at SS alone: RVT
@@ -382,5 +383,6 @@ The faults found are all minor and concern the documents and the checks.
        before the balance (``runs/release_pass.rst``). On the placement of
        the build at 0843da3 the tree stage's spread fell from 49.8 to
        21.6 ps at SS and from 78.7 to 36.2 ps at FF (trial ``top-ctsA``).
-     - ``scripts/read_views.sh`` in ``make signoff``, in the release build
-       at efec4c6 (running when this row was written)
+     - ``scripts/read_views.sh`` in ``make signoff``, open: the results of the release
+       build at efec4c6 were lost with its machine, and the build at
+       4b33914 was stopped in the ECO

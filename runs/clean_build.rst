@@ -463,3 +463,35 @@ appeared in the build folder (read every 20 s).
        40.8 ps of wire) and five slew splits, 40 cells, 0 markers; setup
        +10.7 ps in the flow's mode, TNS 0; two tile pins 0.52 and 0.14 ps
        over their 40 ps bound in the flow's final report
+
+Release build, 4b33914 (stopped in the ECO)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff NUM_CORES=12 SIGNOFF_JOBS=14 TILE_SIGNOFF_JOBS=3
+SIGNOFF_ARGS=--record`` in a fresh clone with ``build`` linked to an empty
+folder, started at 11:35:45 on a new machine (the folders of the build at
+efec4c6 were lost with its machine, so that build's own checks and view
+read-back were never read). Times are when each result first appeared.
+
+- Tile: synthesis 11:38, tree 11:48, global route 11:54, detailed route
+  12:13, GDS 12:16, views 12:26; sign-off ``SIGNOFF PASS mlp_tile``
+  (26 checks; setup +12.8 ps at SS, hold +10.7 ps at FF, 7.95 mW); its
+  recovery report equals that of efec4c6 (SLVT 16.6 to 5.4%, RVT 68.9 to
+  76.1%, leakage at TT 46.05 to 21.48 uW).
+- Top: placement 12:43, tree 12:58, global route 13:19, final report
+  -19.18 ps setup and +7.74 ps hold in the flow's mode; ECO clock stage
+  ended 15:09 (tiles' clock pins -1.8 to +2.6 ps from their median).
+- The ECO's timing round read every pin's own slew limit (4b33914) but held
+  each pin's SS slew to its least limit over the corners, the FF view's
+  25 ps, and planned 660 splits (658 for slew, pins at 23 ps). The build was
+  stopped at 15:31 in that round's detailed route. The fix compares each
+  pin's slack at its worst corner with that corner's limit.
+- ECO preview (``ECO_PREVIEW=1``, no database written) of the timing round
+  with the fix, on this build's clock-stage database: 5 pins over their
+  limit, 9 wires split (2 setup on the ``scan_in[0]`` route, 7 slew, one of
+  them a tile pin at 36.8 ps), 40 cells added; the flow's own timing from
+  -15.2 to +10.4 ps setup and from -2.2 to +10.1 ps hold, and 0 slew misses
+  before routing.
+
+The landing checks (``.ci/run``, ``CHECK_CORES=3``, empty HOME) passed
+10 of 10 at 4b33914.

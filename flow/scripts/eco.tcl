@@ -169,30 +169,37 @@ proc read_slew_limits {} {
             -> name limit slew slack]} continue
       incr rows
       set last_slack $slack
-      if {![dict exists $limits $name] || $limit < [dict get $limits $name]} {
-        dict set limits $name $limit
+      if {![dict exists $limits $name] || $slack < [lindex [dict get $limits $name] 1]} {
+        dict set limits $name [list $limit $slack]
       }
     }
     if {!$rows} { utl::error FLW 971 "ECO: the slew report gave no pin with a limit." }
-    set largest [tcl::mathfunc::max {*}[dict values $limits]]
+    set largest [tcl::mathfunc::max {*}[lmap pair [dict values $limits] { lindex $pair 0 }]]
     if {$rows < $count || $last_slack > $largest * $::env(ECO_SLEW_MARGIN) / 100.0} break
   }
   set ::slew_limit_default $largest
   set ::slew_limits $limits
   set tight 0
-  dict for {name limit} $limits {
-    if {$limit < $largest} { incr tight }
+  dict for {name pair} $limits {
+    if {[lindex $pair 0] < $largest} { incr tight }
   }
   utl::info FLW 972 [format "ECO: slew limits of %d pins read (%d rows); %d of them under the largest limit, %.1f ps." \
     [dict size $limits] $rows $tight $largest]
 }
 
-# A pin's bound: its limit less ECO_SLEW_MARGIN percent. A pin that the
-# report left out has more slack than the largest limit's margin.
-proc pin_slew_bound {name} {
-  set limit $::slew_limit_default
-  if {[dict exists $::slew_limits $name]} { set limit [dict get $::slew_limits $name] }
-  return [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+# A pin is over its bound when its slack, at the corner where it is least,
+# is under ECO_SLEW_MARGIN percent of that corner's limit: the tiles' views
+# give 40 ps at SS and 25 ps at FF, so a pin's slew at one corner is never
+# held to another corner's limit (the first run of this check compared the
+# SS slew with the FF limit and planned 658 splits for pins at 23 ps). A pin
+# that the report left out has more slack than the largest limit's margin.
+# Returns the pin's room under its bound, in ps.
+proc pin_slew_room {name} {
+  if {![dict exists $::slew_limits $name]} {
+    return [expr {$::slew_limit_default * $::env(ECO_SLEW_MARGIN) / 100.0}]
+  }
+  lassign [dict get $::slew_limits $name] limit slack
+  return [expr {$slack - $limit * $::env(ECO_SLEW_MARGIN) / 100.0}]
 }
 
 proc weak_clock_gates {} {
@@ -200,14 +207,16 @@ proc weak_clock_gates {} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^ICGx[1-4]_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]} continue
     set slew [get_property [get_pins [$inst getName]/GCLK] slew_max]
-    if {$slew > [pin_slew_bound [$inst getName]/GCLK]} { lappend gates [list $inst $slew] }
+    if {[pin_slew_room [$inst getName]/GCLK] < 0.0} { lappend gates [list $inst $slew] }
   }
   return $gates
 }
 
 proc size_up_gate {inst} {
   regexp {^ICGx([1-4])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> current flavour
-  set bound [pin_slew_bound [$inst getName]/GCLK]
+  # The gates' outputs have the cells' limit at every corner, so the SS
+  # slew that slew_max gives is held to it.
+  set bound [expr {$::slew_limit_default * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
   foreach size {2 3 4 5} {
     if {$size <= $current} continue
     set master [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_$flavour]
@@ -602,12 +611,12 @@ proc long_wire_plans {} {
       if {![$iterm isInputSignal]} continue
       set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       set name [get_full_name $pin]
-      set tight [expr {[dict exists $::slew_limits $name] && [dict get $::slew_limits $name] < $::slew_limit_default}]
+      set tight [expr {[dict exists $::slew_limits $name] && [lindex [dict get $::slew_limits $name] 0] < $::slew_limit_default}]
       lassign [$iterm getAvgXY] ok lx ly
       if {!$tight && abs($lx - $dx) + abs($ly - $dy) <= $reach} continue
       if {[sta::is_clock $pin]} continue
+      if {[pin_slew_room $name] >= 0.0} continue
       set slew [get_property $pin slew_max]
-      if {$slew <= [pin_slew_bound $name]} continue
       dict lappend plans [$net getName] [list [get_full_name $pin] [format "slew %.1f ps" $slew] slew]
     }
   }

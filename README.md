@@ -20,25 +20,19 @@ same floorplan.
 Status
 ------
 
-The release build is `make signoff` at efec4c6 from a fresh clone with an
-empty build folder, every stage made in that run (started 04:20:09,
-`runs/clean_build.rst`). It carries the release pass (`runs/release_pass.rst`):
-the tile's Liberty views bound the transition at every data input and are
-characterized at that bound, the tile leaves the top 600 ps up to its
-`scan_in` pins, every cell of the top's clock tree is LVT with its gates
-sized for slew before the balance, and the recovery report and flat timing
-cover the shift mode.
-
-In that run the tile's sign-off ended SIGNOFF PASS (26 checks; setup
-+12.8 ps at SS, hold +10.7 ps at FF, 7.95 mW). The top's sign-off passed 28
-checks, slack among them (setup +10.1 ps at SS, hold +10.2 ps at FF,
-133.6 mW), and failed one: `electrical`, on two tile pins whose transition
-at SS, 40.52 ps at `g_tile[4].u_tile/activation[38]` and 40.16 ps at
-`g_tile[1].u_tile/bias[32]`, exceeds the 40 ps that the tile's views now
-give every data input. The ECO's repair left them (its wire splits work to a
-fixed bound, not to the pins' own limits). The top is therefore not signed
-off in this build, and release 1.0 has not been made. The own checks and the
-read-back of the views were still running when this record was written.
+The last release build, `make signoff` at 4b33914 from a fresh clone with an
+empty build folder (`runs/clean_build.rst`), ended the tile SIGNOFF PASS
+(26 checks; setup +12.8 ps at SS, hold +10.7 ps at FF, 7.95 mW) and was
+stopped in the top's ECO, whose slew repair held SS slews to the FF view's
+limit and planned 660 splits. The fix was checked by an ECO preview on that
+build's database (9 splits, 0 slew misses, setup +10.4 ps and hold
++10.1 ps in the flow's mode before routing) and is not yet through a clean
+build. The build at efec4c6 before it ended the tile SIGNOFF PASS and the
+top SIGNOFF FAIL on `electrical` alone: two tile pins at 40.52 and 40.16 ps
+against the views' 40 ps bound at SS (28 checks pass, setup +10.1 ps at
+SS, hold +10.2 ps at FF, 133.6 mW); its own checks and view read-back were
+not read, since that build's machine was replaced. No release has been
+made.
 
 Until that run, the last `make signoff` that passed both sign-off runs was
 at 5166ca0 (tile built at 5562455, top at 0843da3), which failed its own
@@ -77,9 +71,9 @@ build folder (`runs/clean_build.rst`), unless a row names another run.
 | Clock spread, top `clk` registers | at most 50 ps (closure aim) | 21.4 ps at SS and 37.1 ps at FF after the tree stage (49.8 and 78.7 ps at 0843da3) | `top-final` | efec4c6 |
 | Tile clock pins after routing | together | within -1.9 to +2.6 ps of their median | ECO log of `top-final_eco` | efec4c6 |
 | ECO, top | one short round (closure aim) | clock stage (6 buffers, no gate sized) and one timing round (2 setup and 5 slew splits, 40 cells), 0 router markers; setup -19.2 to +10.7 ps in the flow's mode | `top-final_eco` | efec4c6 |
-| Own checks | all pass | running when this record was written (scan shift of the tile passed) | `scripts/own_checks.sh` in `make signoff` | efec4c6 |
-| View read-back, tile | pass | running when this record was written | `scripts/read_views.sh` in `make signoff` | efec4c6 |
-| View read-back, top | pass | running when this record was written | `scripts/read_views.sh` in `make signoff` | efec4c6 |
+| Own checks | all pass | not read: scan shift of the tile passed; the rest of the run's results were lost with its machine | `scripts/own_checks.sh` in `make signoff` | efec4c6 |
+| View read-back, tile | pass | not read (results lost with the machine) | `scripts/read_views.sh` in `make signoff` | efec4c6 |
+| View read-back, top | pass | not read (results lost with the machine) | `scripts/read_views.sh` in `make signoff` | efec4c6 |
 | Vt mix, tile | SLVT at most 32%, RVT at least 30% | 16.6% and 68.9% before recovery, 5.4% and 76.1% after | `tile-main4_recovered` | efec4c6 |
 | Leakage at TT, tile | recovered after timing closes | 46.05 to 21.48 uW (-53.4%) | `tile-main4_recovered` | efec4c6 |
 | Vt mix, top | as above | SLVT 7.2% to 1.2%, RVT 51.1% to 79.2% | `top-final_eco_recovered` | efec4c6 |
@@ -98,9 +92,10 @@ Open items
   ``activation[38]``, reach 40.7 and 40.6 ps at SS after the top's ECO,
   over the 40 ps bound of the tile's views, and sign-off's electrical check
   fails the top on them (40.52 and 40.16 ps in its own extraction). The
-  ECO's wire splits work to a fixed bound and not to the pins' own limits
-  (``runs/release_pass.rst``); the ECO stage should repair to each pin's
-  limit.
+  ECO's wire splits worked to a fixed bound and not to the pins' own limits
+  (``runs/release_pass.rst``). From 4b33914 the ECO holds each pin to its
+  own limit at its worst corner (fixed after the build at 4b33914, checked
+  by a preview only, ``runs/clean_build.rst``); a clean build is still due.
 - The scan-in route to tiles 0 and 1 closes only in the ECO, by splitting
   two long wires (setup -19.2 ps after routing, +10.7 ps after the ECO in
   the flow's mode). Splitting the long wires of failing paths at global
