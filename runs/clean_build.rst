@@ -495,3 +495,21 @@ read-back were never read). Times are when each result first appeared.
 
 The landing checks (``.ci/run``, ``CHECK_CORES=3``, empty HOME) passed
 10 of 10 at 4b33914.
+
+Release build, 66fed31
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff NUM_CORES=12 SIGNOFF_JOBS=14 TILE_SIGNOFF_JOBS=3
+SIGNOFF_ARGS=--record`` in a fresh clone of 66fed31 with ``build`` linked to
+an empty folder, started at 17:12:26 on a new machine (the folders of the
+build at 4b33914 were lost with its machine). Times are when each result
+first appeared.
+
+- Tile: synthesis 17:14, placement 17:18, tree 17:20, global route 17:23,
+  detailed route 17:34, GDS and recovery 17:36, views 17:42; sign-off
+  ``SIGNOFF PASS mlp_tile`` (26 checks pass, 8 N/A; setup +12.8 ps at SS,
+  hold +10.7 ps at FF, 7.95 mW, 19,975 cells, 0 router and 0 deck
+  violations). Its recovery report equals that of efec4c6 and 4b33914: SLVT
+  16.6 to 5.4%, RVT 68.9 to 76.1%, leakage at TT 46.05 to 21.48 uW, setup at
+  SS +12.4 to +12.8 ps, hold at FF +10.7 ps.
+- Top: synthesis 17:44, placement 17:53, tree 18:02.
