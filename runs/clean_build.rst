@@ -512,4 +512,10 @@ first appeared.
   violations). Its recovery report equals that of efec4c6 and 4b33914: SLVT
   16.6 to 5.4%, RVT 68.9 to 76.1%, leakage at TT 46.05 to 21.48 uW, setup at
   SS +12.4 to +12.8 ps, hold at FF +10.7 ps.
-- Top: synthesis 17:44, placement 17:53, tree 18:02.
+- Top: synthesis 17:44, placement 17:53, tree 18:02 (5,479 hold buffers;
+  651 clock leaves, the farthest register 27.1 um from its driver, worst
+  leaf slew 42.9 ps at SS), global route 18:18 (-48.8 ps setup, TNS
+  -51.0 ps, 679 hold buffers), detailed route 18:55 (0 router markers),
+  final report -19.18 ps setup at ``g_tile[0]`` ``scan_in[0]``, the next
+  endpoint +10.4 ps; GDS 18:59. Every figure up to here equals the build
+  at 4b33914, so the build repeats at 12 threads.
