@@ -519,3 +519,40 @@ first appeared.
   final report -19.18 ps setup at ``g_tile[0]`` ``scan_in[0]``, the next
   endpoint +10.4 ps; GDS 18:59. Every figure up to here equals the build
   at 4b33914, so the build repeats at 12 threads.
+- ECO: clock stage 18:59 to 19:14 (tiles' clock pins -1.8 to +2.6 ps from
+  their median, 0 tap buffers removed); timing round 19:14 to 19:36 with
+  66fed31's per-pin limits: 5 pins over their limit before the round
+  (``_18415_/B`` 371.8 ps against 320 ps, ``g_tile[4]``
+  ``activation[38]`` 31.5 ps against 25 ps at FF, ``g_tile[3]``
+  ``activation[66]`` 28.1 ps); 9 wires split (2 setup on the ``scan_in[0]``
+  route, 7 slew), 21 hold buffers, 40 cells added, 78 nets rerouted,
+  0 router markers after three passes. Eight slew plans found no split
+  point ("no place outside the macros", FLW-0991), among them the nets to
+  ``g_tile[4]`` ``activation[38]`` and ``g_tile[1]`` ``bias[32]``.
+- ECO's final report (19:41): setup +10.62 ps at SS, TNS 0, hold +12.18 ps
+  at SS and +10.09 ps at FF in the flow's mode; two slew misses, the same
+  two tile pins as at efec4c6: ``g_tile[4]`` ``activation[38]`` 40.52 ps
+  and ``g_tile[1]`` ``bias[32]`` 40.13 ps against 40 ps at SS. The top's
+  sign-off will fail ``electrical`` on them, so this build gives no
+  release.
+- Cause, read from this build's ECO database: each of the eight nets is
+  driven from the channel between two tiles (x 52.0 to 58.4 um) to a pin
+  on a tile's west edge (x 54.26 um), so the whole straight line from
+  driver to pin lies within the tile's 2 um halo and every split point
+  was refused. The round's ``repair_design`` then put a BUFx2 cell
+  (``wire31990`` to ``wire31998``) at x 51.7 um beside each driver, 10 to
+  19 um from its pin: ``wire31997`` at y 196.6 um drives
+  ``activation[38]`` at y 215.5 um, and ``wire31993`` at y 356.9 um drives
+  ``bias[32]`` at y 339.6 um.
+- Recovery 19:42 to about 20:23 (2,163 s): SLVT 7.2 to 1.2%, RVT 51.1 to
+  79.1%, leakage of the top's own cells at TT 58.84 to 28.06 uW; setup at
+  SS +10.6 to +10.1 ps, hold at FF +10.1 to +10.2 ps; the two slew misses
+  stay (``runs/recovery_table.rst``). Views 20:24 to 20:26 (VT PASS).
+- Top sign-off 20:26 to 20:45: ``SIGNOFF FAIL mlp_top (not signed off):
+  28 passed; failed: electrical``. Electrical: ``slew/func/SS`` and
+  ``slew/shift/SS``, 2 pins over, ``g_tile[4].u_tile/activation[38]``
+  40.52 ps and ``g_tile[1].u_tile/bias[32]`` 40.16 ps (at most 40 ps); TT
+  and FF pass (worst 28.77 ps against 30 ps and 23.59 ps against 25 ps).
+  Setup +10.1 ps at SS, hold +10.2 ps at FF, 133.6 mW, clock slew 39.1 ps,
+  port skew 22.7 ps: the same figures as at efec4c6. Worst paths:
+  ``runs/signoff_paths.rst``.
