@@ -361,6 +361,10 @@ ECO_WIRE_DELAY ?= 0.6
 ECO_SPLIT_DELAY ?= 40
 ECO_SPLIT_LENGTH ?= 60
 ECO_SPLIT_BUFFER ?= BUFx4f_ASAP7_75t_SL
+# A split point inside a macro's halo is moved out of it by at most
+# ECO_SPLIT_SHIFT um: the tiles' own pins lie on their west edge, so a wire
+# from a driver in the channel between two tiles runs inside the halo.
+ECO_SPLIT_SHIFT ?= 5
 ECO_SPLIT_SETUP_BUFFER ?= BUFx12f_ASAP7_75t_SL
 # A buffer on a setup miss whose driver and loads (at most two) all lie
 # within ECO_UNBUFFER_REACH um of it is taken out.
@@ -378,7 +382,7 @@ define level_eco
 	    ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	    ECO_LEAF_REACH=$(ECO_LEAF_REACH) ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_PORT_SKIP='$(ECO_PORT_SKIP)' \
 	    ECO_WIRE_DELAY=$(ECO_WIRE_DELAY) ECO_SPLIT_DELAY=$(ECO_SPLIT_DELAY) ECO_SPLIT_LENGTH=$(ECO_SPLIT_LENGTH) \
-	    ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) ECO_SPLIT_SETUP_BUFFER=$(ECO_SPLIT_SETUP_BUFFER) \
+	    ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) ECO_SPLIT_SETUP_BUFFER=$(ECO_SPLIT_SETUP_BUFFER) ECO_SPLIT_SHIFT=$(ECO_SPLIT_SHIFT) \
 	    ECO_UNBUFFER_REACH=$(ECO_UNBUFFER_REACH) || exit 1; \
 	  $(2) FLOW_VARIANT=$(3)_eco do-6_final.sdc do-6_report || exit 1; \
 	done
@@ -387,7 +391,7 @@ endef
 
 ECO_VARIABLES = $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_SLEW_MARGIN) \
   $(ECO_LEAF_REACH) $(ECO_PORT_SKEW) $(ECO_PORT_SKIP) $(ECO_WIRE_DELAY) $(ECO_SPLIT_DELAY) \
-  $(ECO_SPLIT_LENGTH) $(ECO_SPLIT_BUFFER) $(ECO_SPLIT_SETUP_BUFFER) $(ECO_UNBUFFER_REACH)
+  $(ECO_SPLIT_LENGTH) $(ECO_SPLIT_BUFFER) $(ECO_SPLIT_SETUP_BUFFER) $(ECO_SPLIT_SHIFT) $(ECO_UNBUFFER_REACH)
 
 $(STAMP_DIR)/tile-eco: $(STAMP_DIR)/tile-flow FORCE
 	STAMP_EXTRA="$(ECO_VARIABLES)" scripts/input_stamp.sh $@ $< flow/scripts/eco.tcl

@@ -556,3 +556,87 @@ first appeared.
   Setup +10.1 ps at SS, hold +10.2 ps at FF, 133.6 mW, clock slew 39.1 ps,
   port skew 22.7 ps: the same figures as at efec4c6. Worst paths:
   ``runs/signoff_paths.rst``.
+- Own checks 20:45 to 21:10 (``scripts/own_checks.sh``): scan shift of
+  both levels, flat timing at FF, the power sum, the drop sum, utilization
+  and Vt mix of both levels pass; flat timing at SS fails (below).
+- View read-back: ``VIEWS PASS mlp_tile``; ``VIEWS FAIL mlp_top`` on the
+  ``clk`` insertion alone, at every corner: the view's midpoint 389.8,
+  290.2 and 232.1 ps at SS, TT and FF against sign-off's register mean at
+  the pin of 371.2, 276.4 and 222.8 ps (+18.6, +13.8 and +9.3 ps, at most
+  6 ps); ``aclk`` within 0.3 ps. Pins, layers and arcs pass.
+- The build ended at 21:10:54 with exit 2 (the top's sign-off, flat timing
+  at SS and the top's read-back).
+
+Flat timing at SS, read on this build: FLAT FAIL, setup -1.8 ps (TNS
+-1.8 ps) on one functional path, ``u_operand_pipe.tile_last[4]`` to
+``g_tile[7]`` ``operands.pass_last_q`` through the tile's ``pass_last``
+pin; the next paths +1.9 ps (``flush_band[0]`` into tile 7) and +2.1 ps
+(``scan_in[0]`` into tile 0, -44.0 ps at 5166ca0); hold +22.3 ps; the shift
+mode passes; FF passes. The top's sign-off, timing the tile by its view,
+gives that path +16.0 ps (a session of the same netlist, parasitics and
+constraints, run to read the path). Taken apart:
+
+- The constraints derate cells and nets by 0.95 early and 1.05 late. Flat,
+  the tile's clock path from its pin to the register (183.3 ps) takes the
+  early derate and the tile's data path from the pin (155.5 ps) the late
+  one. A tile session of the same path without derates, at the clock
+  transition of the trial below, gives 194.4 and 148.2 ps and a setup time
+  of 16.1 ps; the view's arc at that transition, -23.6 ps, is what the late
+  data path against an underated clock gives (155.6 + 16.1 - 194.4 =
+  -22.7 ps), while both derates give -13.0 ps. So the view's setup arcs
+  lack the early derate of the tile's capture clock, about 10 ps here.
+- The tile's views are written with the tile's ``clk`` driven at 38.7 and
+  34.0 ps at SS (``TILE_CLOCK_TRANSITION``, read when a BUFx4 tap drove each
+  tile). In this build the tiles' ``clk`` pins see 16.9 to 24.4 ps rising
+  and 15.9 to 21.8 ps falling at SS (means 20.7 and 18.9 ps), from the
+  BUFx16f tile trunk. The slower edge in the view delays the tile's
+  registers and so hides setup at its inputs. Trial ``tile-clkT``: the
+  tile's SS view written again on this build's tile at 20.7 and 18.9 ps
+  gives ``pass_last`` a setup arc of -23.6 ps (was -28.8) and a clock tree
+  path of 184.2 to 213.4 ps (was 188.6 to 217.8).
+
+The transition accounts for 5.2 ps of the 16.5 ps between the view and
+flat timing, and the capture clock's missing early derate for about 10 ps
+of the rest. Neither is fixed in the
+flow yet; the top's repair works to the view, so the path meets there.
+
+The top's read-back: the midpoint of the view's ``clk`` clock tree paths
+is set by a few late registers. A session of the top's sign-off netlist
+at SS, with the constraints' derates, puts ``u_operand_pipe``
+``g_tile[4].weight[9]`` at 483.1 ps, the ``g_tile[2]`` weight registers at
+469.8 ps and ``u_result_unit`` ``g_entry[0]`` packet registers at up to
+466.4 ps, while the registers' mean is 393.2 ps in sign-off. The tree stage
+put the ``clk`` spread at 21.4 ps at SS at efec4c6; these registers are
+later than that. Which stage made them late (the ECO's hold buffers or
+its port-skew moves, say) has not been read.
+
+ECO trials on a copy of this build's routed top (``final``), with the
+clock stage made again in the copy (identical log to the build's):
+
+- ``top-final_shift`` (8 threads): a split point inside a macro's halo is
+  moved out by at most 5 um (``ECO_SPLIT_SHIFT``), and tile-pin splits
+  stand three quarters of the way to the pin. 17 splits, no "no place"
+  notice; after the route and report 0 slew misses (the eight tile pins at
+  13.5 to 17.0 ps), but setup -0.20 ps at ``g_tile[0]`` ``scan_in[0]``:
+  the move also took the half-way point of a setup split on that route
+  (``net23780``, from (31.7, 206.1) to (32.5, 226.7) um) where the line had
+  a free point further on.
+- ``top-final_shift2`` (8 threads): the line is tried whole before any
+  point is moved. Setup +10.83 ps at SS, hold +12.06 ps at SS and +10.09 ps
+  at FF, TNS 0, 0 router markers, 0 slew misses; but the split buffer of
+  ``net31183``, three quarters of the way to its tile pin, had 318.99 ps at
+  its input against 320 ps.
+- ``top-final_shift3`` (12 threads, timing round only, on
+  ``top-final_shift2``'s clock-stage database): every split half way, as
+  before, with the move only where the line has no free point; this is
+  the committed fix. The two setup splits and the seven slew splits of the
+  build stand where they stood; the eight nets that had no point are split
+  at x 52.2 um (or, for ``g_tile[6]`` ``bias[39]``, at y 95.2 um below the
+  tile), 17 splits in all and no "no place" notice. After the route (0
+  router markers after four passes) and the report: setup +10.77 ps at SS,
+  TNS 0, hold +12.05 ps at SS and +10.09 ps at FF in the flow's mode, 0
+  slew misses; at SS the eight tile pins read 18.3 to 23.0 ps
+  (``activation[38]`` 18.64 ps, ``bias[32]`` 21.80 ps), the worst tile pin
+  36.39 ps (``g_tile[3]`` ``bias[9]``), and no cell pin comes within 4 ps of
+  320 ps (a session of the trial's database and extraction at SS with the
+  constraints' derates).

@@ -97,3 +97,11 @@ top-final,mlp_top,259044a,place,+0.1,0,,,,,"release build attempt (make signoff,
 top-final,mlp_top,efec4c6,cts,,,,,,,"tree stage of efec4c6's scripts run by hand on the placement of 259044a: second leaf pass moved 3 group roots; leaf check passed (651 leaves, 27.1 um, 42.9 ps at SS); clk spread 21.4 ps at SS and 37.1 ps at FF, aclk spread 3.7 ps, aclk -2.8 ps from clk"
 top-final,mlp_top,efec4c6,grt,-48.8,-51.0,+15.0,0,,,"tree and global route of efec4c6's scripts on the placement of 259044a (3 threads): 5,479 hold buffers at the tree, 679 at grt; two endpoints miss, the scan_in[0] pins of tiles 0 and 1; flat timing at grt with the tile of 259044a: SS -53.9 ps (scan_in[0] to tile 0) and -6.1 ps (scan_in[2] to tile 1), next +12.8 ps, hold +15.5 ps; macros -7.3 ps and aclk +2.1 ps from the clock's mean"
 top-split,mlp_top,efec4c6,grt,-8.2,,,,,,"trial on that global-route database: a BUFx12f_ASAP7_75t_SL half way along each wire of more than 20 ps on the failing paths (6 wires), legalised, incremental global route: -48.8 to -8.2 ps; with a 12 ps threshold (7 wires) -23.6 ps"
+tile-main4_recovered,mlp_tile,66fed31,signoff,+12.8,0,+10.7,,0,2595.41,"release build (make signoff NUM_CORES=12, fresh clone, empty build folder): SIGNOFF PASS, 26 checks; 7.95 mW; recovery SLVT 16.6 to 5.4%, leakage at TT 46.05 to 21.48 uW; equal to efec4c6 and 4b33914"
+top-final,mlp_top,66fed31,route,-19.18,,+7.74,0,0,,"release build: tree 5,479 hold buffers, 651 leaves; grt -48.8 ps, 679 hold buffers; final report -19.18 ps at g_tile[0] scan_in[0], next +10.4 ps; equal to 4b33914"
+top-final_eco,mlp_top,66fed31,eco,+10.62,0,+10.09,,0,,"release build ECO: clock stage, timing round with 9 splits (8 plans found no point outside the tiles' halo), 40 cells, 78 nets rerouted; two tile pins left at 40.52 and 40.13 ps against 40 ps at SS"
+top-final_eco_recovered,mlp_top,66fed31,signoff,+10.1,0,+10.2,,0,,"release build: SIGNOFF FAIL on electrical alone (g_tile[4] activation[38] 40.52 ps, g_tile[1] bias[32] 40.16 ps at SS); 28 checks pass; 133.6 mW; SLVT 7.2 to 1.2%; own checks: flat timing at SS -1.8 ps (tile_last[4] to tile 7 pass_last), read-back clk +18.6/+13.8/+9.3 ps"
+tile-clkT,mlp_tile,66fed31,views,,,,,,,"trial: the tile's SS view written again on the build's tile with clk at 20.7/18.9 ps (the tile trunk's mean at SS) in place of 38.7/34.0 ps: pass_last setup arc -28.8 to -23.6 ps, clock tree paths 188.6-217.8 to 184.2-213.4 ps"
+top-final_shift,mlp_top,66fed31,eco,-0.20,-0.20,,,0,,"trial (8 threads) on a copy of the build's routed top: split points moved out of a macro's halo by at most 5 um, tile-pin splits at 3/4: 17 splits, 0 slew misses, but a setup split on the scan_in[0] route moved and setup fell to -0.20 ps"
+top-final_shift2,mlp_top,66fed31,eco,+10.83,0,+10.09,,0,,"trial (8 threads): the line tried whole before a point is moved; 17 splits, 0 slew misses (the two pins to 14.7 and 17.0 ps), 0 router markers; one split buffer's input at 318.99 ps against 320 ps (tile-pin split at 3/4)"
+top-final_shift3,mlp_top,66fed31,eco,+10.77,0,+10.09,,0,,"trial (12 threads, timing round on top-final_shift2's clock-stage database) of the committed split fix: every split half way, moved out of a macro's halo only where the line has no free point; 17 splits, 0 slew misses (the two pins at 18.6 and 21.8 ps, worst tile pin 36.4 ps at SS), 0 router markers"

@@ -549,14 +549,64 @@ proc inside_macro {x y} {
   return 0
 }
 
+# A point inside a macro's box (with its halo) is moved straight out of it
+# to the nearest side, by at most ECO_SPLIT_SHIFT um, where that lands
+# outside every macro; {} if it can't. In the build at 66fed31 eight slew
+# plans found no point at all: their drivers stood in the channels between
+# tiles and their loads on a tile's west edge, so the whole line from
+# driver to pin lay within the tile's 2 um halo. repair_design then put
+# BUFx2 cells beside the drivers, 14 to 19 um from the pins, and two tile
+# pins ended at 40.52 and 40.13 ps at SS against their 40 ps limit.
+proc outside_point {x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set halo [expr {2 * $dbu}]
+  set reach [expr {$::env(ECO_SPLIT_SHIFT) * $dbu}]
+  if {![inside_macro $x $y]} { return [list $x $y] }
+  set best {}
+  set best_move [expr {$reach + 1}]
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x0 - $halo || $x > $x1 + $halo || $y < $y0 - $halo || $y > $y1 + $halo} continue
+    foreach candidate [list [list [expr {$x0 - $halo - 1}] $y] [list [expr {$x1 + $halo + 1}] $y] \
+                           [list $x [expr {$y0 - $halo - 1}]] [list $x [expr {$y1 + $halo + 1}]]] {
+      lassign $candidate cx cy
+      set move [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$move < $best_move && ![inside_macro $cx $cy]} {
+        set best $candidate
+        set best_move $move
+      }
+    }
+  }
+  return $best
+}
+
 # The point on the straight line from driver to loads nearest its middle
-# that lies outside every macro, in um, or {} if there is none.
+# that lies outside every macro, in um; failing that, the point nearest the
+# middle that outside_point can move out of them; {} if there is none. The
+# line is tried whole before any point is moved: in trial top-final_shift,
+# moving the half-way point of a setup split on the scan_in[0] route (whose
+# line had a free point further on) took that path from +10.6 to -0.2 ps.
+# Trial top-final_shift also put the splits of tile pins three quarters of the
+# way to them, which left one split buffer's input at 319.0 ps against its
+# 320 ps limit; they stand half way like the rest.
 proc split_point {dx dy lx ly} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7} {
-    set x [expr {$dx + $fraction * ($lx - $dx)}]
-    set y [expr {$dy + $fraction * ($ly - $dy)}]
-    if {![inside_macro $x $y]} { return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] }
+  foreach move {0 1} {
+    foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7} {
+      set x [expr {$dx + $fraction * ($lx - $dx)}]
+      set y [expr {$dy + $fraction * ($ly - $dy)}]
+      if {$move} {
+        set point [outside_point $x $y]
+      } elseif {![inside_macro $x $y]} {
+        set point [list $x $y]
+      } else {
+        set point {}
+      }
+      if {[llength $point]} {
+        lassign $point x y
+        return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      }
+    }
   }
   return {}
 }
