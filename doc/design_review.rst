@@ -367,10 +367,14 @@ The faults found are all minor and concern the documents and the checks.
        ideal transition, so the top's repair and sign-off hold the top to
        it; the tile leaves the top 600 ps up to its ``scan_in`` pins
        (``runs/release_pass.rst``).
-     - flat timing (``scripts/flat_timing.sh``) in ``make signoff``, at SS
-       and FF in both modes, open: the results of the release build at
-       efec4c6 were lost with its machine, and the build at 4b33914 was
-       stopped in the ECO
+     - flat timing (``scripts/flat_timing.sh``) in ``make signoff`` at
+       66fed31, open: the scan-in paths pass (+2.1 ps, were -44.0 ps), FF
+       and the shift mode pass, and one functional path into tile 7 misses
+       by 1.8 ps at SS, which the top's sign-off meets by 16.0 ps through
+       the tile's view. The view's setup arcs lack the early derate of the
+       tile's capture clock (about 10 ps) and take the tile's ``clk`` at
+       38.7 ps of transition where the tile trunk gives 16.9 to 24.4 ps
+       (5.2 ps, trial ``tile-clkT``; ``runs/clean_build.rst``)
    * - R24
      - The top's ``clk`` view at FF gave an insertion 8.6 ps from the
        registers' mean, since the top's tree was balanced at SS alone: RVT
@@ -383,6 +387,10 @@ The faults found are all minor and concern the documents and the checks.
        before the balance (``runs/release_pass.rst``). On the placement of
        the build at 0843da3 the tree stage's spread fell from 49.8 to
        21.6 ps at SS and from 78.7 to 36.2 ps at FF (trial ``top-ctsA``).
-     - ``scripts/read_views.sh`` in ``make signoff``, open: the results of the release
-       build at efec4c6 were lost with its machine, and the build at
-       4b33914 was stopped in the ECO
+     - ``scripts/read_views.sh`` in ``make signoff`` at 66fed31, open: the
+       ``clk`` insertion of the top's views stands +18.6, +13.8 and
+       +9.3 ps from sign-off's register mean at SS, TT and FF; the longest
+       clock tree paths come from a few late registers (up to 483 ps at SS
+       with derates, against a register mean of 393 ps in sign-off), not
+       yet traced to the stage that made them late
+       (``runs/clean_build.rst``)

@@ -6,12 +6,13 @@ times beside its routing columns. Each copy contains eight hardened multiplier
 tiles (``mlp_tile``) and fifteen SRAM macros, and it talks to the fabric only
 through the connection block on its west edge.
 
-Every figure below names the run that gave it. Run ``tile-main4_recovered``
-is the tile's signed-off database, built at 5562455, and
-``top-final_eco_recovered`` the top built at 0843da3 on that tile. Both were
-signed off by ``make signoff`` at 5166ca0, which found every stage's inputs
-unchanged and made no stage again (``runs/clean_build.rst``,
-``runs/signoff.csv``).
+Every figure below names the run that gave it. The last databases signed
+off at both levels are run ``tile-main4_recovered``, built at 5562455, and
+``top-final_eco_recovered``, built at 0843da3 on that tile, both signed off
+by ``make signoff`` at 5166ca0. Where a figure names 66fed31, it comes from
+``make signoff`` at that commit, from an empty build folder: its tile
+passed sign-off and its top failed sign-off's electrical check on two tile
+pins, so it is no release (``runs/clean_build.rst``, ``runs/signoff.csv``).
 
 
 Placement
@@ -118,8 +119,9 @@ registers behind it, at SS, TT and FF. The chip's clock tree treats both
 pins as sinks with these delays. Each view is written with its clock pins
 driven at the transition that a BUFx2_ASAP7_75t_R gives them in the block's
 constraints, measured on the routed top at that corner, and with no driving
-cell. The views of run ``top-final_eco_recovered`` (built at 0843da3 and
-signed off by ``make signoff`` at 5166ca0) give, for rising edges:
+cell. The views of run ``top-final_eco_recovered`` of ``make signoff`` at
+66fed31 (whose top failed sign-off's electrical check on two tile pins,
+``runs/clean_build.rst``) give, for rising edges:
 
 .. list-table::
    :header-rows: 1
@@ -132,47 +134,48 @@ signed off by ``make signoff`` at 5166ca0) give, for rising edges:
      - Register mean in sign-off (ps)
    * - SS
      - ``clk``
-     - 47.0
-     - 305.6 to 446.2
-     - 395.7
+     - 52.2
+     - 340.6 to 439.1
+     - 393.2
    * - SS
      - ``aclk``
-     - 11.9
-     - 385.8 to 406.9
-     - 399.2
+     - 12.0
+     - 379.5 to 397.8
+     - 391.6
    * - TT
      - ``clk``
-     - 30.5
-     - 211.9 to 332.0
-     - 290.8
+     - 33.9
+     - 254.6 to 325.8
+     - 291.0
    * - TT
      - ``aclk``
-     - 7.8
-     - 266.6 to 281.5
-     - 276.0
+     - 7.9
+     - 274.5 to 287.0
+     - 282.7
    * - FF
      - ``clk``
-     - 22.1
-     - 159.8 to 269.0
-     - 232.6
+     - 24.4
+     - 203.0 to 261.2
+     - 233.6
    * - FF
      - ``aclk``
-     - 5.7
-     - 197.8 to 209.2
-     - 204.9
+     - 5.8
+     - 212.5 to 222.0
+     - 218.6
 
 The chip should balance each pin to the register mean given by sign-off,
 which is where the block's port budgets count from.
 
-Inside the block, each tile's ``clk`` is driven by a BUFx4_ASAP7_75t_L tap of
-the top's tree. The tile's views are written for that driver, with the
+Inside the block, each tile's ``clk`` is driven by a BUFx16f_ASAP7_75t_L
+node of the top's tile trunk, at 16.9 to 24.4 ps rising and 15.9 to 21.8 ps
+falling at SS in the build at 66fed31. The tile's views are still written
+for the BUFx4 taps that drove the tiles before the trunk, with the
 transition at the pin taken as 38.7 ps rising and 34.0 ps falling at SS,
-26.6 and 24.5 ps at TT and 20.4 and 19.4 ps at FF, and no driving cell. Their
-clock tree paths (188.5 to 220.9 ps at SS, 138.3 to 162.4 ps at TT and 109.2
-to 128.8 ps at FF, rising) lie 2 to 3 ps above the mean arrival of the tile's
-registers. A slower edge delays the tile's registers: behind a BUFx2 delay
-buffer, at 74 ps of transition at SS, they arrive about 7 ps later than the
-view gives.
+26.6 and 24.5 ps at TT and 20.4 and 19.4 ps at FF, and no driving cell, so
+they place the tile's registers a few ps later than the trunk does (5.2 ps
+on the setup arc of ``pass_last`` at SS, trial ``tile-clkT`` in
+``runs/clean_build.rst``). Their clock tree paths are 188.6 to 217.8 ps at
+SS, rising (66fed31).
 
 
 Resets
@@ -265,25 +268,25 @@ each flavour before and after, and the mix against the specification's bounds
      - 14.5%
      - 68.9%
      - 46.05 uW
-     - ``tile-main4``, efec4c6
+     - ``tile-main4``, 66fed31 (as at efec4c6)
    * - ``mlp_tile``, after
      - 5.4%
      - 18.5%
      - 76.1%
      - 21.48 uW
-     - ``tile-main4_recovered``, efec4c6
+     - ``tile-main4_recovered``, 66fed31 (as at efec4c6)
    * - ``mlp_top``, before
-     - 6.8%
-     - 35.7%
-     - 57.5%
-     - 53.79 uW (own cells)
-     - ``top-final_eco``, 0843da3
+     - 7.2%
+     - 41.7%
+     - 51.1%
+     - 58.84 uW (own cells)
+     - ``top-final_eco``, 66fed31
    * - ``mlp_top``, after
-     - 1.8%
-     - 19.9%
-     - 78.3%
-     - 30.72 uW (own cells)
-     - ``top-final_eco_recovered``, 0843da3
+     - 1.2%
+     - 19.7%
+     - 79.1%
+     - 28.06 uW (own cells)
+     - ``top-final_eco_recovered``, 66fed31
 
 The shares count cells. The SRAMs' and the tiles' leakage is not in the
 top's figures.
@@ -357,10 +360,12 @@ Open items
 ----------
 
 - The read-back of the top's views (``scripts/read_views.sh``) finds the
-  ``clk`` insertion of the FF view, the midpoint of its clock tree paths
-  (214.4 ps), 8.6 ps from sign-off's register mean at the pin (223.0 ps),
-  against the check's tolerance of 6 ps. The SS and TT views come within
-  0.3 and 5.8 ps. The table above gives both figures, and the chip should
-  balance to the register mean.
-- The top's tree leaves 49.8 ps of spread between its ``clk`` registers at
-  SS and 78.7 ps at FF after the tree stage (run ``top-final`` at 0843da3).
+  ``clk`` insertion, the midpoint of the view's clock tree paths,
+  +18.6, +13.8 and +9.3 ps from sign-off's register mean at the pin at SS,
+  TT and FF, against the check's tolerance of 6 ps (66fed31). A few late
+  registers set the longest paths. The table above gives both figures, and
+  the chip should balance to the register mean.
+- Flat timing across the tiles at SS misses by 1.8 ps on one path into
+  tile 7 that the top's sign-off meets through the tile's view (66fed31):
+  the tile's views lack the early derate of its capture clock, and are
+  written at a slower ``clk`` edge than the tile trunk gives.

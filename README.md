@@ -11,34 +11,32 @@ multiply-accumulates per cycle.
 
 ![mlp_top routed](runs/images/mlp_top_routed.png)
 
-The routed and recovered top of run `top-final_eco_recovered` at 8de1d96
-(`make top-image`): the eight tiles in a column, the weight SRAMs (W0 to W11)
-and activation SRAMs (A12 to A14) in the west spine, the top's own cells in
-grey and its signal wires by layer. The signed-off top of 0843da3 has the
-same floorplan.
+The routed and recovered top of run `top-final_eco_recovered` of the build
+at 66fed31 (`make top-image`): the eight tiles in a column, the weight SRAMs
+(W0 to W11) and activation SRAMs (A12 to A14) in the west spine, the top's
+own cells in grey and its signal wires by layer. Its routed tile, run
+`tile-main4_recovered` of the same build, is `runs/images/mlp_tile_routed.png`.
 
 Status
 ------
 
-The last release build, `make signoff` at 4b33914 from a fresh clone with an
+The last release build, `make signoff` at 66fed31 from a fresh clone with an
 empty build folder (`runs/clean_build.rst`), ended the tile SIGNOFF PASS
-(26 checks; setup +12.8 ps at SS, hold +10.7 ps at FF, 7.95 mW) and was
-stopped in the top's ECO, whose slew repair held SS slews to the FF view's
-limit and planned 660 splits. The fix was checked by an ECO preview on that
-build's database (9 splits, 0 slew misses, setup +10.4 ps and hold
-+10.1 ps in the flow's mode before routing) and is not yet through a clean
-build. The build at efec4c6 before it ended the tile SIGNOFF PASS and the
-top SIGNOFF FAIL on `electrical` alone: two tile pins at 40.52 and 40.16 ps
-against the views' 40 ps bound at SS (28 checks pass, setup +10.1 ps at
-SS, hold +10.2 ps at FF, 133.6 mW); its own checks and view read-back were
-not read, since that build's machine was replaced. No release has been
-made.
+(26 checks; setup +12.8 ps at SS, hold +10.7 ps at FF, 7.95 mW) and the top
+SIGNOFF FAIL on `electrical` alone: two tile pins at 40.52 and 40.16 ps
+against the views' 40 ps bound at SS (28 checks pass; setup +10.1 ps at SS,
+hold +10.2 ps at FF, 133.6 mW). The ECO's split of long wires found no point
+outside the tiles' halo for the nets to those pins. The fix that follows
+the build moves such a point out of the halo; on a copy of the build's
+routed top its ECO round left 0 slew misses with setup +10.77 ps (trial
+`top-final_shift3`, after `top-final_shift` and `top-final_shift2`,
+`runs/clean_build.rst`). It has not
+been through a clean build. No release has been made.
 
-Until that run, the last `make signoff` that passed both sign-off runs was
-at 5166ca0 (tile built at 5562455, top at 0843da3), which failed its own
-checks on flat timing of five scan-in paths (-44.0 ps at SS) and on the
-top's `clk` insertion at FF in the read-back of the views (8.6 ps against
-6 ps).
+The build's own checks pass but for flat timing at SS, which misses by
+1.8 ps on one path into tile 7 (-44.0 ps at 5166ca0), and the read-back of
+the top's views, whose `clk` insertion stands 9.3 to 18.6 ps from sign-off's
+register mean. Both are open (`signoff/pending`, Open items).
 
 The specification, with its floorplan, clocking and budgets, is
 `doc/plan.rst`; the ports and registers are specified in
@@ -53,74 +51,84 @@ extraction in `runs/top_estimate.rst`, the first closure pass in
 Targets and results
 -------------------
 
-Figures of the release build, `make signoff` at efec4c6 from an empty
+Figures of the release build, `make signoff` at 66fed31 from an empty
 build folder (`runs/clean_build.rst`), unless a row names another run.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| int8 throughput | 96 MAC per cycle | 96 | top sign-off bench, workload | 5166ca0 |
+| int8 throughput | 96 MAC per cycle | 96 | top sign-off bench, workload | 5166ca0; the workload item passes at 66fed31 |
 | Read address to accumulator | at most 12 cycles | 10 | top sign-off bench | 5166ca0 |
-| Bench, coverage, mutants, top | pass, 90%, 26 of 30 and 14 of 20 | 16 of 16 runs, 100% lines and branches, 100% of mutants and control mutants at 5166ca0; the release build's bench and mutants pass (16 of 16 bench items, 2 of 2 mutant items) | whole top run | 5166ca0, efec4c6 |
-| Bench, coverage, mutants, tile | pass, 90%, 26 of 30 and 14 of 20 | 11 of 11 runs, 100%, 29 of 30 and 20 of 20 (survivor 17 proved equivalent with `scan_en` low) | whole tile run, and `tests/equivalent_mutants/prove.sh` | d298ab1 |
-| Die area, tile | at most 4,550 um2 | 4,501.4 um2 (124.4 x 36.2 um) | `tile-main4` | efec4c6 |
-| Die area, top | at most 87,000 um2 | 86,237.8 um2 (187.0 x 461.2 um) | `top-final_eco_recovered` | efec4c6 |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS: setup +12.8 ps at SS, hold +10.7 ps at FF, 7.95 mW | whole run of `tile-main4_recovered` | efec4c6 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on `electrical` alone: two tile pins at 40.52 and 40.16 ps against their 40 ps bound at SS; 28 checks pass, setup +10.1 ps at SS, hold +10.2 ps at FF, 133.6 mW | whole run of `top-final_eco_recovered` | efec4c6 |
-| Clock slew at TT, top | at most 60 ps | 39.1 ps | whole run | efec4c6 |
-| Port skew, top | at most 44.45 ps | 22.7 ps (33.4 ps at 5166ca0) | whole run | efec4c6 |
-| Clock spread, top `clk` registers | at most 50 ps (closure aim) | 21.4 ps at SS and 37.1 ps at FF after the tree stage (49.8 and 78.7 ps at 0843da3) | `top-final` | efec4c6 |
-| Tile clock pins after routing | together | within -1.9 to +2.6 ps of their median | ECO log of `top-final_eco` | efec4c6 |
-| ECO, top | one short round (closure aim) | clock stage (6 buffers, no gate sized) and one timing round (2 setup and 5 slew splits, 40 cells), 0 router markers; setup -19.2 to +10.7 ps in the flow's mode | `top-final_eco` | efec4c6 |
-| Own checks | all pass | not read: scan shift of the tile passed; the rest of the run's results were lost with its machine | `scripts/own_checks.sh` in `make signoff` | efec4c6 |
-| View read-back, tile | pass | not read (results lost with the machine) | `scripts/read_views.sh` in `make signoff` | efec4c6 |
-| View read-back, top | pass | not read (results lost with the machine) | `scripts/read_views.sh` in `make signoff` | efec4c6 |
-| Vt mix, tile | SLVT at most 32%, RVT at least 30% | 16.6% and 68.9% before recovery, 5.4% and 76.1% after | `tile-main4_recovered` | efec4c6 |
-| Leakage at TT, tile | recovered after timing closes | 46.05 to 21.48 uW (-53.4%) | `tile-main4_recovered` | efec4c6 |
-| Vt mix, top | as above | SLVT 7.2% to 1.2%, RVT 51.1% to 79.2% | `top-final_eco_recovered` | efec4c6 |
-| Leakage at TT, top's own cells | recovered after timing closes | 58.82 to 28.03 uW (-52.3%); SRAMs and tiles not counted | `top-final_eco_recovered` | efec4c6 |
+| Bench, coverage, mutants, top | pass, 90%, 26 of 30 and 14 of 20 | 16 of 16 bench items, 100% lines and branches, 30 of 30 and 20 of 20 mutants | whole top run | 66fed31 |
+| Bench, coverage, mutants, tile | pass, 90%, 26 of 30 and 14 of 20 | 11 of 11 bench items, 100% lines and branches, 29 of 30 and 20 of 20 (survivor 17 proved equivalent with `scan_en` low) | whole tile run, and `tests/equivalent_mutants/prove.sh` | 66fed31, d298ab1 |
+| Die area, tile | at most 4,550 um2 | 4,501.4 um2 (124.4 x 36.2 um) | `tile-main4` | 66fed31 |
+| Die area, top | at most 87,000 um2 | 86,237.8 um2 (187.0 x 461.2 um) | `top-final_eco_recovered` | 66fed31 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS: setup +12.8 ps at SS, hold +10.7 ps at FF, 7.95 mW, IR drop 0.46% | whole run of `tile-main4_recovered` | 66fed31 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on `electrical` alone: two tile pins at 40.52 and 40.16 ps against their 40 ps bound at SS; 28 checks pass, setup +10.1 ps at SS, hold +10.2 ps at FF, 133.6 mW, IR drop 1.47% | whole run of `top-final_eco_recovered` | 66fed31 |
+| Clock slew at TT, top | at most 60 ps | 39.1 ps | whole run | 66fed31 |
+| Port skew, top | at most 44.45 ps | 22.7 ps | whole run | 66fed31 |
+| Clock spread, top `clk` registers | at most 50 ps (closure aim) | 21.4 ps at SS and 37.1 ps at FF after the tree stage at efec4c6, whose tree stage this build repeats (651 leaves, 27.1 um, 42.9 ps); 80.8 ps over all registers in flat timing at SS after the ECO | `top-final`, flat timing | efec4c6, 66fed31 |
+| Tile clock pins after routing | together | within -1.8 to +2.6 ps of their median | ECO log of `top-final_eco` | 66fed31 |
+| ECO, top | one short round (closure aim) | clock stage and one timing round (9 splits, 40 cells, 78 nets rerouted), 0 router markers; setup -19.18 to +10.62 ps in the flow's mode; two slew misses left | `top-final_eco` | 66fed31 |
+| ECO with the split fix | 0 slew misses | 0 slew misses (tile pins 40.52 and 40.13 ps to 18.6 and 21.8 ps, worst tile pin 36.4 ps), setup +10.77 ps, hold +10.09 ps at FF, 0 router markers | trial `top-final_shift3` on a copy of the build's routed top | 36887a6 |
+| Own checks | all pass | scan shift of both levels, flat timing at FF, power sum, drop sum, utilization and Vt pass; flat timing at SS fails, setup -1.8 ps on one path into tile 7 | `scripts/own_checks.sh` in `make signoff` | 66fed31 |
+| View read-back, tile | pass | VIEWS PASS | `scripts/read_views.sh` in `make signoff` | 66fed31 |
+| View read-back, top | pass | VIEWS FAIL on the `clk` insertion: +18.6, +13.8 and +9.3 ps from sign-off's register mean at SS, TT and FF (at most 6 ps); `aclk`, pins, layers and arcs pass | `scripts/read_views.sh` in `make signoff` | 66fed31 |
+| Vt mix, tile | SLVT at most 32%, RVT at least 30% | 16.6% and 68.9% before recovery, 5.4% and 76.1% after | `tile-main4_recovered` | 66fed31 |
+| Leakage at TT, tile | recovered after timing closes | 46.05 to 21.48 uW (-53.4%) | `tile-main4_recovered` | 66fed31 |
+| Vt mix, top | as above | SLVT 7.2% to 1.2%, RVT 51.1% to 79.1% | `top-final_eco_recovered` | 66fed31 |
+| Leakage at TT, top's own cells | recovered after timing closes | 58.84 to 28.06 uW (-52.3%); SRAMs and tiles not counted | `top-final_eco_recovered` | 66fed31 |
 
 The recovery table of both levels, with setup at SS and hold at FF in each
 mode before and after recovery, is `runs/recovery_table.rst` (generated by
-`scripts/recovery_table.py` from the release build's `6_recover.rpt`). The
+`scripts/recovery_table.py` from the 66fed31 build's `6_recover.rpt`). The
 worst setup and hold paths of both levels' sign-off are in
-`runs/signoff_paths.rst` (generated by `scripts/worst_paths.py`).
+`runs/signoff_paths.rst` (generated by `scripts/worst_paths.py` from the
+same build).
 
 Open items
 ----------
 
-- Two tile pins, ``g_tile[1]`` ``bias[32]`` and ``g_tile[4]``
-  ``activation[38]``, reach 40.7 and 40.6 ps at SS after the top's ECO,
-  over the 40 ps bound of the tile's views, and sign-off's electrical check
-  fails the top on them (40.52 and 40.16 ps in its own extraction). The
-  ECO's wire splits worked to a fixed bound and not to the pins' own limits
-  (``runs/release_pass.rst``). From 4b33914 the ECO holds each pin to its
-  own limit at its worst corner (fixed after the build at 4b33914, checked
-  by a preview only, ``runs/clean_build.rst``); a clean build is still due.
-- The scan-in route to tiles 0 and 1 closes only in the ECO, by splitting
-  two long wires (setup -19.2 ps after routing, +10.7 ps after the ECO in
-  the flow's mode). Splitting the long wires of failing paths at global
-  route took the same paths from -48.8 to -8.2 ps in trial ``top-split``;
-  the flow does not do it yet.
-- The tree stage's hold repair now runs to completion: 5,479 hold buffers
-  after the tree in the release build, against 1,056 at 0843da3, whose
-  repair stopped early and left the rest to global route.
+- Two tile pins, `g_tile[4]` `activation[38]` and `g_tile[1]` `bias[32]`,
+  reach 40.52 and 40.16 ps at SS after the top's ECO, over the 40 ps bound
+  of the tile's views, and sign-off's electrical check fails the top on
+  them. Their nets run from the channel between two tiles along a tile's
+  west edge, inside its 2 um halo, and the ECO found no split point
+  outside it. The ECO now moves such a point out of the halo by at most
+  5 um (`ECO_SPLIT_SHIFT`); trials on a copy of the build's routed top
+  left 0 slew misses (`runs/clean_build.rst`). A clean build is still due.
+- Flat timing at SS misses by 1.8 ps on `u_operand_pipe.tile_last[4]` to
+  tile 7's `pass_last` register, which the top's sign-off meets by 16.0 ps
+  through the tile's view. The view's setup arcs lack the early derate of
+  the tile's capture clock (about 10 ps), and the views are written with
+  the tile's `clk` at 38.7 ps of transition at SS where the tile trunk now
+  gives 16.9 to 24.4 ps (5.2 ps on this arc, trial `tile-clkT`).
+  `signoff/pending` row flat_timing.
+- The top's views give a `clk` insertion 9.3 to 18.6 ps above sign-off's
+  register mean: the midpoint of the clock tree paths is set by a few late
+  registers (up to 483 ps at SS with derates, mean 393 ps), later than the
+  tree stage left them. `signoff/pending` row read_views.
+- `TILE_CLOCK_TRANSITION` in the Makefile still gives the transitions of
+  the BUFx4 taps that once drove each tile's `clk`.
+- The tree stage's hold repair runs to completion: 5,479 hold buffers
+  after the tree.
 - The tree stage's result depends on the thread count: at 3 threads the
   first leaf pass moved no group root on the placement of 259044a, at 12
-  threads it moved three.
-- Setup fell by 8.3 ps from global route to the extracted route at 0843da3;
-  at efec4c6 it rose from -48.8 to -19.2 ps on the scan-in paths.
+  threads it moved three. Builds at 12 threads repeat exactly (4b33914 and
+  66fed31 gave the same figures up to the ECO).
 
 Release
 -------
 
-No release has been made. The release build at efec4c6 ended with the top's
+No release has been made. The release build at 66fed31 ended with the top's
 sign-off failing its electrical check on two pins (Status). Release 1.0 is
-the commit whose `make
-signoff` from a clean checkout with an empty build folder, every stage made
-in that run, ends SIGNOFF PASS at both levels with every own check passing
-or its miss backed by three recorded attempts, as `signoff/pending` lists
-them. `make views` rebuilds every hand-off view from that
-build, and `make views-check` reads them back.
+the commit whose `make signoff` from a clean checkout with an empty build
+folder, every stage made in that run, ends SIGNOFF PASS at both levels with
+every own check passing or its miss listed in `signoff/pending` with its
+figure, cause and attempts. `make views` rebuilds every hand-off view from
+that build, and `make views-check` reads them back. The build takes about
+four hours at `NUM_CORES=12` (66fed31: tile signed off in 45 minutes, the
+top's ECO done at 2 h 24 min, the top's sign-off at 3 h 33 min, the own
+checks at 3 h 58 min).
 
 Using it
 --------
