@@ -391,6 +391,7 @@ The faults found are all minor and concern the documents and the checks.
        ``clk`` insertion of the top's views stands +18.6, +13.8 and
        +9.3 ps from sign-off's register mean at SS, TT and FF; the longest
        clock tree paths come from a few late registers (up to 483 ps at SS
-       with derates, against a register mean of 393 ps in sign-off), not
-       yet traced to the stage that made them late
+       with derates, against a register mean of 393 ps in sign-off), each
+       behind a BUFx4 that the ECO's clock stage adds at a register group
+       far from its leaf (37 to 51 ps, unbalanced)
        (``runs/clean_build.rst``)

@@ -363,7 +363,8 @@ Open items
   ``clk`` insertion, the midpoint of the view's clock tree paths,
   +18.6, +13.8 and +9.3 ps from sign-off's register mean at the pin at SS,
   TT and FF, against the check's tolerance of 6 ps (66fed31). A few late
-  registers set the longest paths. The table above gives both figures, and
+  registers, behind clock buffers added after the tree, set the longest
+  paths. The table above gives both figures, and
   the chip should balance to the register mean.
 - Flat timing across the tiles at SS misses by 1.8 ps on one path into
   tile 7 that the top's sign-off meets through the tile's view (66fed31):

@@ -607,8 +607,14 @@ at SS, with the constraints' derates, puts ``u_operand_pipe``
 469.8 ps and ``u_result_unit`` ``g_entry[0]`` packet registers at up to
 466.4 ps, while the registers' mean is 393.2 ps in sign-off. The tree stage
 put the ``clk`` spread at 21.4 ps at SS at efec4c6; these registers are
-later than that. Which stage made them late (the ECO's hold buffers or
-its port-skew moves, say) has not been read.
+later than that. Their clock paths (the same session, full clock
+expanded) end in the BUFx4 cells that the ECO's clock stage adds at far
+register groups (FLW-0966, "6 clock buffers added at far register
+groups", for groups over 30 um, ``ECO_LEAF_REACH``, from their leaf
+buffer): ``eco_clock_4`` adds 42.1 ps before ``g_tile[4].weight[9]``,
+``eco_clock_2`` 50.5 ps before ``g_tile[2].weight[93]`` and
+``eco_clock_5`` 37.3 ps before ``g_entry[0].packet[270]``. The stage
+buffers those groups for slew and leaves their extra delay unbalanced.
 
 ECO trials on a copy of this build's routed top (``final``), with the
 clock stage made again in the copy (identical log to the build's):

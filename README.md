@@ -105,8 +105,10 @@ Open items
   `signoff/pending` row flat_timing.
 - The top's views give a `clk` insertion 9.3 to 18.6 ps above sign-off's
   register mean: the midpoint of the clock tree paths is set by a few late
-  registers (up to 483 ps at SS with derates, mean 393 ps), later than the
-  tree stage left them. `signoff/pending` row read_views.
+  registers (up to 483 ps at SS with derates, mean 393 ps), each behind a
+  BUFx4 that the ECO's clock stage adds at a register group far from its
+  leaf buffer (37 to 51 ps that nothing balances). `signoff/pending` row
+  read_views.
 - `TILE_CLOCK_TRANSITION` in the Makefile still gives the transitions of
   the BUFx4 taps that once drove each tile's `clk`.
 - The tree stage's hold repair runs to completion: 5,479 hold buffers
