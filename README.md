@@ -26,12 +26,12 @@ empty build folder (`runs/clean_build.rst`), ended the tile SIGNOFF PASS
 SIGNOFF FAIL on `electrical` alone: two tile pins at 40.52 and 40.16 ps
 against the views' 40 ps bound at SS (28 checks pass; setup +10.1 ps at SS,
 hold +10.2 ps at FF, 133.6 mW). The ECO's split of long wires found no point
-outside the tiles' halo for the nets to those pins. The fix that follows
-the build moves such a point out of the halo; on a copy of the build's
-routed top its ECO round left 0 slew misses with setup +10.77 ps (trial
+outside the tiles' halo for the nets to those pins. The fix, 36887a6,
+moves such a point out of the halo; on a copy of the build's routed top
+its ECO round left 0 slew misses with setup +10.77 ps (trial
 `top-final_shift3`, after `top-final_shift` and `top-final_shift2`,
-`runs/clean_build.rst`). It has not
-been through a clean build. No release has been made.
+`runs/clean_build.rst`). It has not been through a clean build. No release
+has been made.
 
 The build's own checks pass but for flat timing at SS, which misses by
 1.8 ps on one path into tile 7 (-44.0 ps at 5166ca0), and the read-back of
