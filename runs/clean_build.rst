@@ -595,6 +595,12 @@ constraints, run to read the path). Taken apart:
   gives ``pass_last`` a setup arc of -23.6 ps (was -28.8) and a clock tree
   path of 184.2 to 213.4 ps (was 188.6 to 217.8).
 
+Trial ``tile-derate``: the same view written with ``set_timing_derate
+-late -clock 0.95`` (cells and nets) ahead of the setup pass gave the same
+arcs to the last digit (-23.6 ps, clock tree paths 184.2 to 213.4 ps), so
+how write_timing_model takes the derates into its setup arcs is not yet
+known; the split of the gap above is computed, not read from the tool.
+
 The transition accounts for 5.2 ps of the 16.5 ps between the view and
 flat timing, and the capture clock's missing early derate for about 10 ps
 of the rest. Neither is fixed in the

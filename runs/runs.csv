@@ -105,3 +105,4 @@ tile-clkT,mlp_tile,66fed31,views,,,,,,,"trial: the tile's SS view written again 
 top-final_shift,mlp_top,66fed31,eco,-0.20,-0.20,,,0,,"trial (8 threads) on a copy of the build's routed top: split points moved out of a macro's halo by at most 5 um, tile-pin splits at 3/4: 17 splits, 0 slew misses, but a setup split on the scan_in[0] route moved and setup fell to -0.20 ps"
 top-final_shift2,mlp_top,66fed31,eco,+10.83,0,+10.09,,0,,"trial (8 threads): the line tried whole before a point is moved; 17 splits, 0 slew misses (the two pins to 14.7 and 17.0 ps), 0 router markers; one split buffer's input at 318.99 ps against 320 ps (tile-pin split at 3/4)"
 top-final_shift3,mlp_top,66fed31,eco,+10.77,0,+10.09,,0,,"trial (12 threads, timing round on top-final_shift2's clock-stage database) of the committed split fix: every split half way, moved out of a macro's halo only where the line has no free point; 17 splits, 0 slew misses (the two pins at 18.6 and 21.8 ps, worst tile pin 36.4 ps at SS), 0 router markers"
+tile-derate,mlp_tile,66fed31,views,,,,,,,"trial: as tile-clkT with set_timing_derate -late -clock 0.95 (cells and nets) ahead of the setup pass of write_abstract.tcl: the same arcs to the last digit (pass_last setup -23.6 ps), so the late clock derate does not reach the setup arcs"
