@@ -371,8 +371,8 @@ The faults found are all minor and concern the documents and the checks.
        66fed31, open: the scan-in paths pass (+2.1 ps, were -44.0 ps), FF
        and the shift mode pass, and one functional path into tile 7 misses
        by 1.8 ps at SS, which the top's sign-off meets by 16.0 ps through
-       the tile's view. The view's setup arcs lack the early derate of the
-       tile's capture clock (about 10 ps) and take the tile's ``clk`` at
+       the tile's view. By computation the view's setup arcs lack the
+       early derate of the tile's capture clock (about 10 ps) and take the tile's ``clk`` at
        38.7 ps of transition where the tile trunk gives 16.9 to 24.4 ps
        (5.2 ps, trial ``tile-clkT``; ``runs/clean_build.rst``)
    * - R24

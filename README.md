@@ -98,8 +98,9 @@ Open items
   left 0 slew misses (`runs/clean_build.rst`). A clean build is still due.
 - Flat timing at SS misses by 1.8 ps on `u_operand_pipe.tile_last[4]` to
   tile 7's `pass_last` register, which the top's sign-off meets by 16.0 ps
-  through the tile's view. The view's setup arcs lack the early derate of
-  the tile's capture clock (about 10 ps), and the views are written with
+  through the tile's view. By computation the view's setup arcs lack the
+  early derate of the tile's capture clock (about 10 ps; a late clock
+  derate in the view's session changed nothing, trial `tile-derate`), and the views are written with
   the tile's `clk` at 38.7 ps of transition at SS where the tile trunk now
   gives 16.9 to 24.4 ps (5.2 ps on this arc, trial `tile-clkT`).
   `signoff/pending` row flat_timing.
