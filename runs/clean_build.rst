@@ -652,3 +652,6 @@ clock stage made again in the copy (identical log to the build's):
   36.39 ps (``g_tile[3]`` ``bias[9]``), and no cell pin comes within 4 ps of
   320 ps (a session of the trial's database and extraction at SS with the
   constraints' derates).
+
+The landing checks (``.ci/run``, ``CHECK_CORES=12``, empty HOME, fresh
+clone) passed 10 of 10 at a7417da in about 11 minutes.
