@@ -655,3 +655,15 @@ clock stage made again in the copy (identical log to the build's):
 
 The landing checks (``.ci/run``, ``CHECK_CORES=12``, empty HOME, fresh
 clone) passed 10 of 10 at a7417da in about 11 minutes.
+
+Release build, 453cc48
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff NUM_CORES=12 SIGNOFF_JOBS=14 TILE_SIGNOFF_JOBS=3
+SIGNOFF_ARGS=--record`` in a fresh clone of 453cc48 with ``build`` linked to
+an empty folder, its log in that folder, started at 22:25:19. 453cc48
+differs from 66fed31 by the ECO's split fix (36887a6, ``flow/scripts/eco.tcl``
+and ``ECO_SPLIT_SHIFT`` in the Makefile) and by records. Times are when each
+result first appeared in the build folder (read every 30 s).
+
+- Started 22:25:19; nothing ended yet.
