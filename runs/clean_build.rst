@@ -666,4 +666,12 @@ differs from 66fed31 by the ECO's split fix (36887a6, ``flow/scripts/eco.tcl``
 and ``ECO_SPLIT_SHIFT`` in the Makefile) and by records. Times are when each
 result first appeared in the build folder (read every 30 s).
 
-- Started 22:25:19; nothing ended yet.
+- Tile: synthesis 22:26, placement 22:32, tree 22:34, global route 22:37,
+  detailed route 22:48, GDS 22:49, recovery 22:50, views 22:56 (Liberty,
+  LEF and recovery report equal to those of 66fed31 byte for byte, the
+  report's run folder and run time aside); sign-off ended 23:09:32 with
+  ``SIGNOFF PASS mlp_tile`` (26 checks pass, 8 N/A; setup +12.8 ps at SS,
+  hold +10.7 ps at FF, 7.95 mW).
+- Top: synthesis 22:57, placement 23:07, tree 23:16. The logs of both
+  stages equal those of 66fed31 but for run times, and their databases
+  carry the same digests in the flow's metrics.
