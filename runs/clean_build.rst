@@ -674,4 +674,19 @@ result first appeared in the build folder (read every 30 s).
   hold +10.7 ps at FF, 7.95 mW).
 - Top: synthesis 22:57, placement 23:07, tree 23:16. The logs of both
   stages equal those of 66fed31 but for run times, and their databases
-  carry the same digests in the flow's metrics.
+  carry the same digests in the flow's metrics. Tree stage: 651 clock
+  leaves, farthest register 27.1 um from its driver, worst leaf slew
+  42.9 ps at SS; ``clk`` register spread 21.4 ps at SS and 37.1 ps at FF;
+  ``aclk`` -2.8 ps from ``clk``. Global route 23:28 and detailed route
+  00:01, each with the database digest of 66fed31's; final report 00:05,
+  equal to 66fed31's (setup -19.18 ps at SS in the flow's mode).
+- ECO: clock stage 00:06 to 00:21, its log equal to 66fed31's (6 clock
+  buffers at far register groups; tiles' clock pins -1.8 to +2.6 ps from
+  their median). Timing round 00:26 to 00:42: 5 pins over their limit
+  before the round, 17 wires split (2 setup on the ``scan_in[0]`` route,
+  15 slew, 8 of them at x 52.2 um outside a tile's halo, no "no place"
+  notice), 21 hold buffers, 40 cells added, 78 nets rerouted, 0 router
+  markers after the third pass. Final report 00:47: setup +10.77 ps at SS,
+  TNS 0, hold +10.1 ps at FF in the flow's mode, 0 slew, capacitance and
+  fanout misses. These are the figures of trial ``top-final_shift3``
+  below, whose round ran at the same thread count on an equal database.
