@@ -656,6 +656,21 @@ clock stage made again in the copy (identical log to the build's):
 The landing checks (``.ci/run``, ``CHECK_CORES=12``, empty HOME, fresh
 clone) passed 10 of 10 at a7417da in about 11 minutes.
 
+Trial ``top-final_shift3_recovered``, run at 3 threads beside the build at
+453cc48 as an early warning of its top: the recovery and a whole
+``signoff run`` (3 jobs, in a folder of its own) on trial
+``top-final_shift3``. The recovery took 4,775 s: SLVT 7.2 to 1.4%, RVT
+51.1 to 78.6%, setup at SS +10.8 to +10.0 ps, hold at FF +10.1 to +10.2 ps,
+0 slew misses after. Sign-off passed 29 checks, among them slack (setup
++10.03 ps at SS, hold +10.19 ps at FF), electrical (worst tile pin
+``g_tile[6]`` ``activation[80]`` 37.45 ps against 40 ps at SS) and clocks
+(slew 39.1 ps, port skew 22.7 ps), and ended ``SIGNOFF FAIL`` on
+``levels`` and ``record`` alone: the trial's build folder held no
+sign-off run of the tile, so ``levels`` found no run that had judged the
+tile's GDS and the power left the tiles out (69.99 mW against the
+recorded 133.57 mW). It is no sign-off; it showed no failure that the
+build would meet.
+
 Release build, 453cc48
 ~~~~~~~~~~~~~~~~~~~~~~
 

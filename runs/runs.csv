@@ -106,3 +106,4 @@ top-final_shift,mlp_top,66fed31,eco,-0.20,-0.20,,,0,,"trial (8 threads) on a cop
 top-final_shift2,mlp_top,66fed31,eco,+10.83,0,+10.09,,0,,"trial (8 threads): the line tried whole before a point is moved; 17 splits, 0 slew misses (the two pins to 14.7 and 17.0 ps), 0 router markers; one split buffer's input at 318.99 ps against 320 ps (tile-pin split at 3/4)"
 top-final_shift3,mlp_top,66fed31,eco,+10.77,0,+10.09,,0,,"trial (12 threads, timing round on top-final_shift2's clock-stage database) of the committed split fix: every split half way, moved out of a macro's halo only where the line has no free point; 17 splits, 0 slew misses (the two pins at 18.6 and 21.8 ps, worst tile pin 36.4 ps at SS), 0 router markers"
 tile-derate,mlp_tile,66fed31,views,,,,,,,"trial: as tile-clkT with set_timing_derate -late -clock 0.95 (cells and nets) ahead of the setup pass of write_abstract.tcl: the same arcs to the last digit (pass_last setup -23.6 ps), so the late clock derate does not reach the setup arcs"
+top-final_shift3_recovered,mlp_top,66fed31,signoff,+10.03,0,+10.19,,0,4760.3,"trial (3 threads, beside the build at 453cc48): recovery of top-final_shift3 (4,775 s; SLVT 7.2 to 1.4%, RVT 51.1 to 78.6%, 0 slew misses after) and a whole signoff run on it with 3 jobs: slack, electrical (worst tile pin 37.45 ps at SS), clocks and every other judged check pass; SIGNOFF FAIL on levels and record only, since its folder held no sign-off run of the tile, so the tiles' power was left out (69.99 mW); no sign-off"
