@@ -705,3 +705,9 @@ result first appeared in the build folder (read every 30 s).
   TNS 0, hold +10.1 ps at FF in the flow's mode, 0 slew, capacitance and
   fanout misses. These are the figures of trial ``top-final_shift3``
   below, whose round ran at the same thread count on an equal database.
+- Recovery 00:48 to 01:55 (3,675 s, beside the 3-thread trial below until
+  00:57): SLVT 7.2 to 1.4%, RVT 51.1 to 78.6%, leakage of the top's own
+  cells at TT 58.90 to 27.74 uW; setup at SS +10.8 to +10.0 ps, hold at FF
+  +10.1 to +10.2 ps; 0 slew and capacitance misses after. The report
+  equals that of trial ``top-final_shift3_recovered`` but for its run
+  folder and run time.
