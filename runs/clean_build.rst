@@ -711,3 +711,13 @@ result first appeared in the build folder (read every 30 s).
   +10.1 to +10.2 ps; 0 slew and capacitance misses after. The report
   equals that of trial ``top-final_shift3_recovered`` but for its run
   folder and run time.
+- Views 01:55 to 02:00. Top sign-off 02:00 to 02:13:45: ``SIGNOFF PASS
+  mlp_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt,
+  record``. Setup +10.03 ps at SS, hold +10.19 ps at FF, 133.57 mW, IR
+  drop 1.47%, clock slew 39.1 ps at TT, port skew 22.7 ps; electrical
+  passes with the worst tile pin ``g_tile[6]`` ``activation[80]`` at
+  37.45 ps against 40 ps at SS (28.77 and 22.50 ps worst at TT and FF
+  against 30 and 25 ps); 0 router and 0 deck violations; bench 16 of 16,
+  lines and branches 100%, mutants 30 of 30 and 20 of 20; throughput 96
+  MAC per cycle, 10 cycles from read address to accumulator. ``lock`` is
+  not applicable since the clone has no lock beside it.
