@@ -716,7 +716,7 @@ result first appeared in the build folder (read every 30 s).
   record``. Setup +10.03 ps at SS, hold +10.19 ps at FF, 133.57 mW, IR
   drop 1.47%, clock slew 39.1 ps at TT, port skew 22.7 ps; electrical
   passes with the worst tile pin ``g_tile[6]`` ``activation[80]`` at
-  37.45 ps against 40 ps at SS (28.77 and 22.50 ps worst at TT and FF
+  37.45 ps against 40 ps at SS (26.73 and 22.50 ps worst at TT and FF
   against 30 and 25 ps); 0 router and 0 deck violations; bench 16 of 16,
   lines and branches 100%, mutants 30 of 30 and 20 of 20; throughput 96
   MAC per cycle, 10 cycles from read address to accumulator. ``lock`` is
