@@ -721,3 +721,35 @@ result first appeared in the build folder (read every 30 s).
   lines and branches 100%, mutants 30 of 30 and 20 of 20; throughput 96
   MAC per cycle, 10 cycles from read address to accumulator. ``lock`` is
   not applicable since the clone has no lock beside it.
+- Own checks 02:13 to 02:37 (``scripts/own_checks.sh``): scan shift of
+  both levels, flat timing at FF (setup +179.2 ps, hold +9.6 ps), the power
+  sum, the drop sum, utilization and the Vt mix of both levels (tile SLVT
+  5.4%, RVT 76.1%; top SLVT 1.4%, RVT 78.6%) pass; flat timing at SS fails
+  (below).
+- View read-back: ``VIEWS PASS mlp_tile``; ``VIEWS FAIL mlp_top`` on the
+  ``clk`` insertion alone, with the figures of 66fed31: the view's
+  midpoint 389.8, 290.2 and 232.1 ps at SS, TT and FF against sign-off's
+  register mean at the pin of 371.2, 276.4 and 222.8 ps (+18.6, +13.8 and
+  +9.3 ps, at most 6 ps); ``aclk`` within 0.3 ps; pins, layers and arcs
+  pass. ``tests/test_read_views.py`` then fails its case for the built
+  top views (1 failed, 13 passed).
+- The build ended at 02:37:49 with exit 2, from the flat timing at SS and
+  the top's read-back. Both levels ended SIGNOFF PASS, so this build is
+  release 1.0; the two own-check misses are listed in ``signoff/pending``.
+
+Flat timing at SS, read on this build: FLAT FAIL, setup -5.7 ps (TNS
+-12.9 ps) on three functional paths from ``u_operand_pipe`` registers of
+tile 4's band into tile 7: ``tile_first[4]`` to ``operands.pass_first_q``
+(-5.7 ps), ``tile_valid[4]`` to the enable of an operand clock gate
+(-5.0 ps) and ``tile_last[4]`` to ``operands.pass_last_q`` (-2.2 ps, -1.8 ps
+at 66fed31); hold +22.3 ps; the shift mode and FF pass; the spread of
+``clk`` over every register of both levels is 80.8 ps. The first path runs
+through the same cells, of the same Vt, as in the build at 66fed31, where
+it was not among the 42 paths listed (all better than +2.1 ps past the
+third); what moved it by at least 7.8 ps between the two builds was not
+read in this session. The gap between the views and flat timing that the
+66fed31 build took apart on ``pass_last`` (about 16 ps: the missing early
+derate of the tile's capture clock and the slower ``clk`` edge of the
+views) stands on each of these paths, which all end at tile 7's input
+registers; their slack through the tile's views in the top's sign-off
+was not read.

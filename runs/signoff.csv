@@ -16,7 +16,7 @@ mlp_top,bench_cycles,1045
 mlp_top,bench_macs_per_cycle,96
 mlp_top,bench_workload_end_ns,2081
 mlp_top,bench_workload_start_ns,1147
-mlp_top,cell_area_um2,4759.95
+mlp_top,cell_area_um2,4760.3
 mlp_top,core_area_um2,83456.4
 mlp_top,die_area_um2,86237.8
 mlp_top,excepted_endpoints,3712
@@ -25,8 +25,8 @@ mlp_top,hold_slack_ns,0.010188
 mlp_top,max_delays_ns,12.667
 mlp_top,multicycles,5
 mlp_top,period_ns,0.889
-mlp_top,power_mw,133.568
-mlp_top,setup_slack_ns,0.01014
+mlp_top,power_mw,133.571
+mlp_top,setup_slack_ns,0.010028
 mlp_top,synth_cells,18831
 mlp_top,timed_endpoints,30584
-mlp_top,wire_length_um,580613
+mlp_top,wire_length_um,580611
