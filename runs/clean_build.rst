@@ -745,9 +745,9 @@ tile 4's band into tile 7: ``tile_first[4]`` to ``operands.pass_first_q``
 at 66fed31); hold +22.3 ps; the shift mode and FF pass; the spread of
 ``clk`` over every register of both levels is 80.8 ps. The first path runs
 through the same cells, of the same Vt, as in the build at 66fed31, where
-it was not among the 42 paths listed (all better than +2.1 ps past the
-third); what moved it by at least 7.8 ps between the two builds was not
-read in this session. The gap between the views and flat timing that the
+its endpoint was not among the 20 worst ``clk`` endpoints listed (the last
+at +11.0 ps); what moved it by at least 16.7 ps between the two builds was
+not read in this session. The gap between the views and flat timing that the
 66fed31 build took apart on ``pass_last`` (about 16 ps: the missing early
 derate of the tile's capture clock and the slower ``clk`` edge of the
 views) stands on each of these paths, which all end at tile 7's input
