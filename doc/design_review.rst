@@ -368,13 +368,16 @@ The faults found are all minor and concern the documents and the checks.
        it; the tile leaves the top 600 ps up to its ``scan_in`` pins
        (``runs/release_pass.rst``).
      - flat timing (``scripts/flat_timing.sh``) in ``make signoff`` at
-       66fed31, open: the scan-in paths pass (+2.1 ps, were -44.0 ps), FF
-       and the shift mode pass, and one functional path into tile 7 misses
-       by 1.8 ps at SS, which the top's sign-off meets by 16.0 ps through
-       the tile's view. By computation the view's setup arcs lack the
-       early derate of the tile's capture clock (about 10 ps) and take the tile's ``clk`` at
-       38.7 ps of transition where the tile trunk gives 16.9 to 24.4 ps
-       (5.2 ps, trial ``tile-clkT``; ``runs/clean_build.rst``)
+       453cc48, the release build, open: FF and the shift mode pass, and
+       three functional paths from tile 4's band of operand registers into
+       tile 7 miss at SS by up to 5.7 ps (TNS -12.9 ps), which the top's
+       sign-off passes through the tile's views. At 66fed31 the scan-in
+       paths passed (+2.1 ps, were -44.0 ps) and one of these paths missed
+       by 1.8 ps where sign-off met it by 16.0 ps: by computation the
+       view's setup arcs lack the early derate of the tile's capture clock
+       (about 10 ps) and take the tile's ``clk`` at 38.7 ps of transition
+       where the tile trunk gives 16.9 to 24.4 ps (5.2 ps, trial
+       ``tile-clkT``; ``runs/clean_build.rst``)
    * - R24
      - The top's ``clk`` view at FF gave an insertion 8.6 ps from the
        registers' mean, since the top's tree was balanced at SS alone: RVT
@@ -387,7 +390,8 @@ The faults found are all minor and concern the documents and the checks.
        before the balance (``runs/release_pass.rst``). On the placement of
        the build at 0843da3 the tree stage's spread fell from 49.8 to
        21.6 ps at SS and from 78.7 to 36.2 ps at FF (trial ``top-ctsA``).
-     - ``scripts/read_views.sh`` in ``make signoff`` at 66fed31, open: the
+     - ``scripts/read_views.sh`` in ``make signoff`` at 453cc48, the
+       release build, as at 66fed31, open: the
        ``clk`` insertion of the top's views stands +18.6, +13.8 and
        +9.3 ps from sign-off's register mean at SS, TT and FF; the longest
        clock tree paths come from a few late registers (up to 483 ps at SS

@@ -6,13 +6,13 @@ times beside its routing columns. Each copy contains eight hardened multiplier
 tiles (``mlp_tile``) and fifteen SRAM macros, and it talks to the fabric only
 through the connection block on its west edge.
 
-Every figure below names the run that gave it. The last databases signed
-off at both levels are run ``tile-main4_recovered``, built at 5562455, and
-``top-final_eco_recovered``, built at 0843da3 on that tile, both signed off
-by ``make signoff`` at 5166ca0. Where a figure names 66fed31, it comes from
-``make signoff`` at that commit, from an empty build folder: its tile
-passed sign-off and its top failed sign-off's electrical check on two tile
-pins, so it is no release (``runs/clean_build.rst``, ``runs/signoff.csv``).
+Every figure below names the run that gave it. The release, 1.0, is the
+build ``make signoff`` at 453cc48 from an empty build folder: run
+``tile-main4_recovered`` and run ``top-final_eco_recovered``, built on that
+tile, both ended SIGNOFF PASS (``runs/clean_build.rst``,
+``runs/signoff.csv``). Where a figure names 66fed31, it comes from the
+build at that commit, whose tile and whose top up to the ECO's timing
+round the release build repeats exactly.
 
 
 Placement
@@ -119,9 +119,8 @@ registers behind it, at SS, TT and FF. The chip's clock tree treats both
 pins as sinks with these delays. Each view is written with its clock pins
 driven at the transition that a BUFx2_ASAP7_75t_R gives them in the block's
 constraints, measured on the routed top at that corner, and with no driving
-cell. The views of run ``top-final_eco_recovered`` of ``make signoff`` at
-66fed31 (whose top failed sign-off's electrical check on two tile pins,
-``runs/clean_build.rst``) give, for rising edges:
+cell. The views of run ``top-final_eco_recovered`` of the release build
+(``make signoff`` at 453cc48) give, for rising edges:
 
 .. list-table::
    :header-rows: 1
@@ -168,14 +167,15 @@ which is where the block's port budgets count from.
 
 Inside the block, each tile's ``clk`` is driven by a BUFx16f_ASAP7_75t_L
 node of the top's tile trunk, at 16.9 to 24.4 ps rising and 15.9 to 21.8 ps
-falling at SS in the build at 66fed31. The tile's views are still written
+falling at SS (read on the build at 66fed31, whose trunk the release build
+repeats). The tile's views are still written
 for the BUFx4 taps that drove the tiles before the trunk, with the
 transition at the pin taken as 38.7 ps rising and 34.0 ps falling at SS,
 26.6 and 24.5 ps at TT and 20.4 and 19.4 ps at FF, and no driving cell, so
 they place the tile's registers a few ps later than the trunk does (5.2 ps
 on the setup arc of ``pass_last`` at SS, trial ``tile-clkT`` in
 ``runs/clean_build.rst``). Their clock tree paths are 188.6 to 217.8 ps at
-SS, rising (66fed31).
+SS, rising (453cc48, as at 66fed31).
 
 
 Resets
@@ -268,25 +268,25 @@ each flavour before and after, and the mix against the specification's bounds
      - 14.5%
      - 68.9%
      - 46.05 uW
-     - ``tile-main4``, 66fed31 (as at efec4c6)
+     - ``tile-main4``, 453cc48 (as at 66fed31)
    * - ``mlp_tile``, after
      - 5.4%
      - 18.5%
      - 76.1%
      - 21.48 uW
-     - ``tile-main4_recovered``, 66fed31 (as at efec4c6)
+     - ``tile-main4_recovered``, 453cc48 (as at 66fed31)
    * - ``mlp_top``, before
      - 7.2%
      - 41.7%
      - 51.1%
-     - 58.84 uW (own cells)
-     - ``top-final_eco``, 66fed31
+     - 58.90 uW (own cells)
+     - ``top-final_eco``, 453cc48
    * - ``mlp_top``, after
-     - 1.2%
-     - 19.7%
-     - 79.1%
-     - 28.06 uW (own cells)
-     - ``top-final_eco_recovered``, 66fed31
+     - 1.4%
+     - 20.0%
+     - 78.6%
+     - 27.74 uW (own cells)
+     - ``top-final_eco_recovered``, 453cc48
 
 The shares count cells. The SRAMs' and the tiles' leakage is not in the
 top's figures.
@@ -355,6 +355,10 @@ What the views do not give
 - The views give one insertion delay range per clock pin. Skew between the
   block's registers beyond that range is not modelled, so the chip must not
   rely on it.
+- The tile's setup arcs at SS lack the early derate of the tile's capture
+  clock, so the top's sign-off, which times the tiles by these views, is
+  optimistic on paths into the tiles' inputs by about 15 ps at SS together
+  with the slower ``clk`` edge at which they are written (Open items).
 
 Open items
 ----------
@@ -362,11 +366,18 @@ Open items
 - The read-back of the top's views (``scripts/read_views.sh``) finds the
   ``clk`` insertion, the midpoint of the view's clock tree paths,
   +18.6, +13.8 and +9.3 ps from sign-off's register mean at the pin at SS,
-  TT and FF, against the check's tolerance of 6 ps (66fed31). A few late
+  TT and FF, against the check's tolerance of 6 ps (453cc48, as at
+  66fed31). A few late
   registers, behind clock buffers added after the tree, set the longest
   paths. The table above gives both figures, and
   the chip should balance to the register mean.
-- Flat timing across the tiles at SS misses by 1.8 ps on one path into
-  tile 7 that the top's sign-off meets through the tile's view (66fed31):
-  the tile's views lack the early derate of its capture clock, and are
-  written at a slower ``clk`` edge than the tile trunk gives.
+- Flat timing across the tiles at SS misses by 5.7 ps (TNS -12.9 ps) on
+  three paths from the top's operand registers of tile 4's band into
+  tile 7's input registers (453cc48), which the top's sign-off, timing the
+  tile by its views, passes. The tile's setup arcs at SS lack the early
+  derate of the tile's capture clock (about 10 ps, computed on
+  ``pass_last`` at 66fed31), and are written at a slower ``clk`` edge
+  than the tile trunk gives (5.2 ps). So the top's sign-off through the
+  tile's views is optimistic on tile inputs by about 15 ps at SS, and a
+  chip that reuses the tile's views should allow that much on every path
+  into a tile.

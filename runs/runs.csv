@@ -107,3 +107,7 @@ top-final_shift2,mlp_top,66fed31,eco,+10.83,0,+10.09,,0,,"trial (8 threads): the
 top-final_shift3,mlp_top,66fed31,eco,+10.77,0,+10.09,,0,,"trial (12 threads, timing round on top-final_shift2's clock-stage database) of the committed split fix: every split half way, moved out of a macro's halo only where the line has no free point; 17 splits, 0 slew misses (the two pins at 18.6 and 21.8 ps, worst tile pin 36.4 ps at SS), 0 router markers"
 tile-derate,mlp_tile,66fed31,views,,,,,,,"trial: as tile-clkT with set_timing_derate -late -clock 0.95 (cells and nets) ahead of the setup pass of write_abstract.tcl: the same arcs to the last digit (pass_last setup -23.6 ps), so the late clock derate does not reach the setup arcs"
 top-final_shift3_recovered,mlp_top,66fed31,signoff,+10.03,0,+10.19,,0,4760.3,"trial (3 threads, beside the build at 453cc48): recovery of top-final_shift3 (4,775 s; SLVT 7.2 to 1.4%, RVT 51.1 to 78.6%, 0 slew misses after) and a whole signoff run on it with 3 jobs: slack, electrical (worst tile pin 37.45 ps at SS), clocks and every other judged check pass; SIGNOFF FAIL on levels and record only, since its folder held no sign-off run of the tile, so the tiles' power was left out (69.99 mW); no sign-off"
+tile-main4_recovered,mlp_tile,453cc48,signoff,+12.8,0,+10.7,,0,2595.41,"release 1.0 build (make signoff NUM_CORES=12, fresh clone, empty build folder): SIGNOFF PASS, 26 checks; 7.95 mW; recovery SLVT 16.6 to 5.4%, leakage at TT 46.05 to 21.48 uW; views equal to 66fed31's byte for byte"
+top-final,mlp_top,453cc48,route,-19.18,,+7.74,0,0,,"release 1.0 build: tree 5,479 hold buffers, 651 leaves; grt 679 hold buffers; route and final report equal to 66fed31 (database digests equal)"
+top-final_eco,mlp_top,453cc48,eco,+10.77,0,+10.1,,0,,"release 1.0 build ECO: clock stage as at 66fed31; timing round with 17 splits (8 moved out of a tile's halo), 21 hold buffers, 40 cells, 78 nets rerouted, 0 router markers; 0 slew misses"
+top-final_eco_recovered,mlp_top,453cc48,signoff,+10.03,0,+10.19,,0,4760.3,"release 1.0 build: SIGNOFF PASS, 29 checks; 133.57 mW; worst tile pin 37.45 ps of 40 at SS; SLVT 7.2 to 1.4%, own-cell leakage 58.90 to 27.74 uW; own checks: flat timing at SS -5.7 ps (three paths into tile 7), read-back clk +18.6/+13.8/+9.3 ps"
