@@ -744,12 +744,19 @@ tile 4's band into tile 7: ``tile_first[4]`` to ``operands.pass_first_q``
 (-5.0 ps) and ``tile_last[4]`` to ``operands.pass_last_q`` (-2.2 ps, -1.8 ps
 at 66fed31); hold +22.3 ps; the shift mode and FF pass; the spread of
 ``clk`` over every register of both levels is 80.8 ps. The first path runs
-through the same cells, of the same Vt, as in the build at 66fed31, where
-its endpoint was not among the 20 worst ``clk`` endpoints listed (the last
-at +11.0 ps); what moved it by at least 16.7 ps between the two builds was
-not read in this session. The gap between the views and flat timing that the
-66fed31 build took apart on ``pass_last`` (about 16 ps: the missing early
-derate of the tile's capture clock and the slower ``clk`` edge of the
-views) stands on each of these paths, which all end at tile 7's input
-registers; their slack through the tile's views in the top's sign-off
-was not read.
+through the same cells as in the build at 66fed31, where flat timing gave
+it +11.1 ps. A session of flat timing on each build's sign-off netlists and
+extraction at SS, reporting the path to ``operands.pass_first_q``, shows
+the cause: the launching register ``u_operand_pipe.tile_first[4]`` is
+SDFHx1_ASAP7_75t_SL at 66fed31 and SDFHx1_ASAP7_75t_L in this build
+(clock-to-output 61.8 against 76.4 ps), and the later stages are 2.2 ps
+slower on its slower edge, 16.8 ps in all; the clock paths are equal to
+the tenth of a ps. ``tile_valid[4]`` went from SLVT to LVT too, while
+``tile_last[4]`` is LVT in both builds. The top's recovery swapped them,
+judging setup with the tile's views against its 10 ps margin; the views
+are optimistic on tile inputs by about 16 ps (the missing early derate of
+the tile's capture clock and the slower ``clk`` edge of the views, taken
+apart on ``pass_last`` at 66fed31), so a swap that left 10 ps through the
+views left -5.7 ps flat. Why the recovery reached these registers in
+this build and not at 66fed31 was not read; the two recoveries start from
+ECO databases that differ by the eight added splits.

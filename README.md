@@ -100,8 +100,11 @@ Open items
   the tile's `clk` at 38.7 ps of transition at SS where the tile trunk
   gives 16.9 to 24.4 ps (5.2 ps on this arc, trial `tile-clkT`). The top's
   sign-off through the tile's views is therefore optimistic on tile inputs
-  by about 15 ps at SS (`doc/integration.rst`). What moved the
-  `pass_first` path by at least 16.7 ps since 66fed31 was not read.
+  by about 15 ps at SS (`doc/integration.rst`). The top's recovery,
+  which judges setup through the views against its 10 ps margin, swapped
+  the launching registers `tile_first[4]` and `tile_valid[4]` from SLVT
+  to LVT in this build (clock-to-output 61.8 to 76.4 ps), which took
+  `pass_first` from +11.1 ps flat at 66fed31 to -5.7 ps.
   `signoff/pending` row flat_timing.
 - The top's views give a `clk` insertion 9.3 to 18.6 ps above sign-off's
   register mean: the midpoint of the clock tree paths is set by a few late
