@@ -157,16 +157,16 @@ and the release, `git diff --stat 453cc48 v1.0` gives:
 
 ```
  CHANGELOG.md            |  25 ++++++
- README.md               | 220 ++++++++++++++++++++++++++++++------------------
+ README.md               | 222 +++++++++++++++++++++++++++++++-----------------
  doc/design_review.rst   |  20 +++--
  doc/integration.rst     |  63 ++++++++------
- runs/clean_build.rst    |  98 +++++++++++++++++++++
+ runs/clean_build.rst    | 105 +++++++++++++++++++++++
  runs/recovery_table.rst |  11 ++-
  runs/runs.csv           |   5 ++
  runs/signoff.csv        |   8 +-
  runs/signoff_paths.rst  |  87 +++++++++----------
  signoff/pending         |   4 +-
- 10 files changed, 372 insertions(+), 169 deletions(-)
+ 10 files changed, 381 insertions(+), 169 deletions(-)
 ```
 
 None of these files is an input of a stage: the stamps take the RTL, the
@@ -185,12 +185,11 @@ build (`build/stamps`, SHA-256 of the inputs of each stage):
 | `top-recovery` | `0548dc22761ad1fe4657470452d4f38347c4f1001054d7e53f6a9c70a4b1587e` |
 | `top-views` | `7ce0fc9aefe04cfb14cd22f55a5c779a7506af787daa6f6f7a1b32ccc39c3204` |
 
-The stamps were made again in a fresh clone of 627c1f3, the last records
-commit before this section, from the build's stamps and tile views
-(`make -o build/views/mlp_tile/mlp_tile.lef` on the stamps of
-`tile-views` and `top-views`): all seven digests came out unchanged. The
-commit of this section adds `README.md` and `CHANGELOG.md` alone, which no
-stage reads.
+The stamps were made again in a fresh clone of d43f192, the commit before
+the release commit, from the build's stamps and tile views (`make -o
+build/views/mlp_tile/mlp_tile.lef` on the stamps of `tile-views` and
+`top-views`): all seven digests came out unchanged. The release commit
+changes `README.md` alone, which no stage reads.
 
 `signoff lock` (LOCK PASS: 0 of 2 locked files missing or changed) was run
 in a checkout that has the locked limits beside it; the build's clone had
