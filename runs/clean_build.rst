@@ -760,3 +760,8 @@ apart on ``pass_last`` at 66fed31), so a swap that left 10 ps through the
 views left -5.7 ps flat. Why the recovery reached these registers in
 this build and not at 66fed31 was not read; the two recoveries start from
 ECO databases that differ by the eight added splits.
+
+Release 1.0 is tagged ``v1.0`` on 0bc8e42, whose changes from 453cc48 are
+records alone (README, "Release"). The landing checks (``.ci/run``,
+``CHECK_CORES=12``, empty HOME, fresh clone of ``v1.0``) passed 10 of 10
+in 8 min 19 s.
