@@ -148,22 +148,25 @@ top-step:
 # HAND-OFF VIEWS
 # GDS, LEF, netlists, SPEF, SDC and Liberty of each routed level, in
 # build/views/LEVEL. Each Liberty view is written in a session with its
-# corner alone, from the constraints without a driving cell, and each mode's
-# SDC in a session of its own. The kit has one set of extraction rules, so
-# one extraction serves every corner and is copied under each corner's name.
+# corner alone, the three side by side, from the constraints without a
+# driving cell, and each mode's SDC in a session of its own. The kit has
+# one set of extraction rules, so one extraction serves every corner and is
+# copied under each corner's name.
 
 # CLOCK AT THE TILE
-# Each tile's clk is driven by a BUFx4_ASAP7_75t_L tap of the top's tree.
-# The tile's views are written with the mean transition at the seven tiles
-# so driven in run top-final_eco, rise then fall in ps, so that their clock
-# tree paths and arcs are the tile's own as placed in the top. The top's
-# clock ports get the transition that the SDC's driving cell gives them at
-# each corner, measured first by flow/scripts/clock_port_transition.tcl.
-TILE_CLOCK_TRANSITION := slow {38.7 34.0} typical {26.6 24.5} fast {20.4 19.4}
+# The top's tile trunk delivered clk to the eight tiles at 16.9 to 24.4 ps
+# rise and 15.9 to 21.8 ps fall at SS (12.7 to 18.5 and 12.0 to 17.3 at TT,
+# 10.8 to 16.1 and 10.5 to 15.5 at FF) in make signoff at 453cc48. The
+# tile's views hold across that range, widened by half a ps and rounded
+# out to the half ps: each corner gives the fastest rise and fall, then
+# the slowest, in ps. The top's clock ports get the transition that the
+# SDC's driving cell gives them at each corner, measured first by
+# flow/scripts/clock_port_transition.tcl.
+TILE_CLOCK_TRANSITION := slow {16.0 15.0 25.0 22.5} typical {12.0 11.5 19.0 18.0} fast {10.0 9.5 17.0 16.0}
 
 # DATA INPUTS OF THE TILE
 # The top drives each data input of a tile with at most this transition in
-# ps at each corner, and the tile's views are written at it (the transition
+# ps at each corner, and the tile's views hold up to it (the transition
 # of a BUFx2_ASAP7_75t_R into about 5 fF at SS, 40 ps, scaled to the other
 # corners by that buffer's tables and rounded up). Each data input pin of
 # the views carries it as max_transition, so the top's repair buffers the
@@ -176,7 +179,7 @@ TILE_INPUT_TRANSITION := slow 40 typical 30 fast 25
 define level_views
 	mkdir -p $(2)
 	for corner in $(4); do \
-	  transition_file=; \
+	  ( transition_file=; \
 	  if [ "$(7)" = 1 ]; then \
 	    transition_file=$(1)/clock_transition_$$corner.txt; \
 	    $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_port_transition.tcl \
@@ -188,8 +191,12 @@ define level_views
 	    ABSTRACT_SOURCE=6_final ABSTRACT_VIEW=1 ABSTRACT_CLOCK_TRANSITION='$(6)' \
 	    CLOCK_TRANSITION_FILE=$$transition_file ABSTRACT_INPUT_TRANSITION='$(8)' || exit 1; \
 	  cp $(1)/$(5)_$$corner.lib $(2)/$(5)_$$corner.lib; \
-	  cp $(1)/6_final.spef $(2)/$(5)_$$corner.spef; \
-	done
+	  cp $(1)/6_final.spef $(2)/$(5)_$$corner.spef ) > $(1)/views_$$corner.out 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	cat $(foreach corner,$(4),$(1)/views_$(corner).out); \
+	[ $$failed = 0 ]
 	for mode in func shift; do \
 	  $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_handoff.tcl \
 	    RUN_LOG_NAME_STEM=handoff_$$mode HANDOFF_MODE=$$mode HANDOFF_DIR=$(2) || exit 1; \
@@ -230,9 +237,21 @@ views: tile-views top-views
 # VIEW READ-BACK
 # Each level's LEF, Liberty and netlist read back in a fresh session against
 # its pin plan and its sign-off run (scripts/read_views.tcl). It needs the
-# views and both levels' sign-off reports in build/signoff.
+# views and both levels' sign-off reports in build/signoff. Every arc of the
+# tile's views at SS and FF is then held against the routed tile's own
+# timing with OCV across the clock and data transitions that the views
+# cover (scripts/view_arcs.sh), and the top's tile clock pins against that
+# clock range at each corner.
 views-check:
-	scripts/read_views.sh mlp_tile mlp_top
+	failed=0; \
+	scripts/read_views.sh mlp_tile mlp_top || failed=1; \
+	scripts/view_arcs.sh -odb $(TILE_RESULTS)_recovered/6_final.odb -spef $(TILE_RESULTS)_recovered/6_final.spef \
+	  -views $(TILE_VIEWS) -corners "slow fast" -clock '$(TILE_CLOCK_TRANSITION)' \
+	  -inputs '$(TILE_INPUT_TRANSITION)' -out build/view_arcs || failed=1; \
+	scripts/view_arcs.sh -top-odb $(TOP_RESULTS)_eco_recovered/6_final.odb \
+	  -top-spef $(TOP_RESULTS)_eco_recovered/6_final.spef -views $(TILE_VIEWS) \
+	  -corners "slow typical fast" -clock '$(TILE_CLOCK_TRANSITION)' -out build/tile_clock_band || failed=1; \
+	exit $$failed
 
 # PICTURES
 # A DEF of the stage drawn by klayout with the platform's technology and
@@ -482,7 +501,7 @@ signoff:
 	[ $$views = 0 ] || exit 1; \
 	signoff run signoff/mlp_top.toml -D run=$(TOP_VARIANT)_eco_recovered -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	TILE_VARIANT=$(TILE_VARIANT)_recovered TOP_VARIANT=$(TOP_VARIANT)_eco_recovered scripts/own_checks.sh || failed=1; \
-	scripts/read_views.sh mlp_tile mlp_top || failed=1; \
+	$(MAKE) views-check || failed=1; \
 	python3 -m pytest tests/test_read_views.py -q || failed=1; \
 	exit $$failed
 

@@ -40,6 +40,12 @@ set_timing_derate -late 1.05 -net_delay
 # The SRAM has only a typical view, so it gets twice the derate.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+# The tile's clock-to-output arcs are its longest paths, since the timer
+# reads one such arc a pin. Its shortest paths, which hold at the result
+# registers needs, are 0.939 to 0.954 of the longest at SS, 0.945 to 0.958
+# at TT and 0.950 to 0.961 at FF (the tile's view sessions), so the tile's
+# early derate is 0.89, under 0.95 of the least of them.
+set_timing_derate -early 0.89 -cell_delay [get_lib_cells */mlp_tile]
 
 # SCAN ENABLE
 # Functional mode runs with the scan multiplexers and the clock gates' test

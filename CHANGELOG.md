@@ -4,7 +4,7 @@ Changelog
 1.0
 ---
 
-Build commit 453cc48, tagged with its records as `v1.0`. Built by `make
+Build commit 453cc48, records commit 0bc8e42 (tag `v1.0`). Built by `make
 signoff NUM_CORES=12 SIGNOFF_JOBS=14 TILE_SIGNOFF_JOBS=3
 SIGNOFF_ARGS=--record` in a fresh clone with an empty build folder; both
 levels SIGNOFF PASS (`runs/clean_build.rst`, section "Release build,

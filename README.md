@@ -125,11 +125,13 @@ Open items
 Release
 -------
 
-Release 1.0, tagged `v1.0`, is built by `make signoff NUM_CORES=12
-SIGNOFF_JOBS=14 TILE_SIGNOFF_JOBS=3 SIGNOFF_ARGS=--record` at 453cc48 in a
-fresh clone with `build` linked to an empty folder, every stage made in
-that run: started 22:25:19, ended 02:37:49 with exit 2, from the two
-own-check misses below (`runs/clean_build.rst`).
+Release 1.0 is build commit 453cc48 with its records at 0bc8e42 (tag
+`v1.0`, which a fresh clone of main does not list). It was built by `make
+signoff NUM_CORES=12 SIGNOFF_JOBS=14 TILE_SIGNOFF_JOBS=3
+SIGNOFF_ARGS=--record` at 453cc48 in a fresh clone with `build` linked to
+an empty folder, every stage made in that run: started 22:25:19, ended
+02:37:49 with exit 2, from the two own-check misses below
+(`runs/clean_build.rst`).
 
 - Sign-off, tile: SIGNOFF PASS, 26 checks (453cc48).
 - Sign-off, top: SIGNOFF PASS, 29 checks (453cc48).
@@ -153,7 +155,7 @@ Open at the release, each with its row in `signoff/pending`:
   sign-off's register mean; the chip balances to the register mean.
 
 The records of this build landed after 453cc48. Between the build commit
-and the release, `git diff --stat 453cc48 v1.0` gives:
+and the records commit, `git diff --stat 453cc48 0bc8e42` gives:
 
 ```
  CHANGELOG.md            |  25 ++++++
