@@ -193,39 +193,32 @@ proc map_table {lines kind command} {
 
 # REQUIREMENTS
 # The requirement of a check at an input from its worst path, in ps, as
-# write_timing_model counts it: setup the data arrival less the capture
-# clock's insertion plus the check's margin, hold the reverse. The input
-# delay is 0, so the arrival is the delay from the pin.
+# write_timing_model counts it: setup the delay from the pin less the capture
+# clock's insertion plus the check's margin, hold the reverse. The SDC's own
+# input delay stays, since one given with a reference pin can't be replaced,
+# and the delay from the pin is the data arrival less the arrival at the pin.
 proc pin_requirement {pin edge clock kind} {
   set delay [expr {$kind eq "setup" ? "max" : "min"}]
   set ends [find_timing_paths -${edge}_from [get_ports $pin] -rise_to [get_clocks $clock] \
     -path_delay $delay -group_path_count 1]
   if {![llength $ends]} { return "" }
   set end [lindex $ends 0]
-  set arrival [$end data_arrival_time]
-  set insertion [$end target_clk_delay]
-  set margin [$end margin]
-  set value [expr {$kind eq "setup" ? $arrival - $insertion + $margin : $insertion - $arrival + $margin}]
-  return [expr {$value * 1e12}]
-}
-
-# Each clock's inputs are timed with the inputs launched by that clock alone
-# at time 0, so that no other clock's edge enters the arrival.
-proc launch_by {clock} {
-  unset_input_delay [get_ports $::data_inputs]
-  set_input_delay 0 -clock [get_clocks $clock] [get_ports $::data_inputs]
+  set start [lindex [get_property $end points] 0]
+  set path_delay [expr {[$end data_arrival_time] * 1e12 - [get_property $start arrival]}]
+  set insertion [expr {[$end target_clk_delay] * 1e12}]
+  set margin [expr {[$end margin] * 1e12}]
+  return [expr {$kind eq "setup" ? $path_delay - $insertion + $margin : $insertion - $path_delay + $margin}]
 }
 
 # Requirements of every input, edge, clock and kind that has a path, as a
 # dict, the worst over the clock ends and data transitions given.
 proc requirements {clock_ends transitions} {
   set worst {}
-  foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
-    launch_by $clock
-    foreach clock_edge $clock_ends {
-      clock_edges $clock_edge
-      foreach transition $transitions {
-        data_transition $transition
+  foreach clock_edge $clock_ends {
+    clock_edges $clock_edge
+    foreach transition $transitions {
+      data_transition $transition
+      foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
         foreach pin $::data_inputs {
           foreach edge {rise fall} {
             foreach kind {setup hold} {
