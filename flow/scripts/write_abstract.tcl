@@ -246,12 +246,12 @@ proc port_clock {port} {
 
 # OCV
 # write_timing_model sets the SDC's derates aside, and the parent applies
-# none to a check, so every setup and hold arc is written from the level's
-# own paths with the SDC's derates: late data and an early capture clock for
-# setup, the reverse for hold. Each is the worst over the fastest and
-# slowest clock edges and over the data transitions from ideal to the bound.
-# On the release 1.0 tile at SS, this added 10 to 22 ps to the setup arcs
-# and 13 to 18 ps to the hold arcs.
+# none to a check, so every setup and hold arc is taken again from the
+# level's own paths with the SDC's derates: late data and an early capture
+# clock for setup, the reverse for hold. Each is the worst over the fastest
+# and slowest clock edges and over the data transitions from ideal to the
+# bound. On the release 1.0 tile at SS, the derates added 10 to 22 ps to
+# the setup arcs and 13 to 18 ps to the hold arcs.
 set clock_ends {fastest slowest}
 if {[lsort -unique [lmap band [dict values $edges] { expr {[lrange $band 0 1] eq [lrange $band 2 3]} }]] eq {1}} {
   set clock_ends {slowest}
@@ -342,10 +342,15 @@ proc table_value {lines kind load} {
 }
 
 # WRITING
-# A check arc takes the requirement with OCV, a clock-to-output arc the
-# shift to the level's own arrival.
+# A check arc gains what OCV and the clock and data ranges add to the
+# level's own requirement over the nominal one at the model's own edges,
+# a clock-to-output arc the shift to the level's own arrival. The nominal
+# requirement must equal the model's arc, or differ by whole periods of the
+# fastest clock where a multicycle path shifts the model's edges (scan_en of
+# the top in the flow's mode, one clk period).
 set text {}
 set checks 0
+set shifted {}
 set outputs 0
 set largest 0.0
 set shifts {}
@@ -369,8 +374,17 @@ foreach part $parts {
       if {![regexp $pattern [join $lines \n] -> written]} {
         error "The $type arc of $pin has no scalar ${edge}_constraint."
       }
-      set largest [expr {max($largest, abs([dict get $nominal $measured] - $written))}]
-      lassign [map_table $lines ${edge}_constraint [list apply {{value ignored} { set value }} [dict get $worst $measured]]] found lines
+      set offset [expr {$written - [dict get $nominal $measured]}]
+      set period [tcl::mathfunc::min {*}[dict values $period_of]]
+      set periods [expr {round($offset / $period)}]
+      set difference [expr {abs($offset - $periods * $period)}]
+      if {$difference > $largest} {
+        set largest $difference
+        set largest_arc "$type $edge of $pin"
+      }
+      if {$periods != 0} { lappend shifted "$type $edge of $pin ($periods)" }
+      set value [expr {[dict get $worst $measured] + $offset}]
+      lassign [map_table $lines ${edge}_constraint [list apply {{value ignored} { set value }} $value]] found lines
       if {$found != 1} { error "The $type arc of $pin has $found ${edge}_constraint tables." }
       incr checks
     }
@@ -399,9 +413,10 @@ foreach part $parts {
   }
   lappend text {*}$lines
 }
-puts [format "View: the nominal requirements are within %.3f ps of write_timing_model's arcs." $largest]
+puts [format "View: the nominal requirements are within %.3f ps of write_timing_model's arcs, %d of them whole periods apart%s." \
+  $largest [llength $shifted] [expr {[llength $shifted] ? ": [join $shifted {, }]" : ""}]]
 if {$largest > 0.5} {
-  error "The nominal requirements differ from write_timing_model's arcs by up to $largest ps."
+  error "The nominal requirements differ from write_timing_model's arcs by up to $largest ps ($largest_arc)."
 }
 if {$checks != [dict size $worst]} {
   error "The model has $checks check arcs where the level's own paths give [dict size $worst]."
