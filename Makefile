@@ -344,7 +344,9 @@ test:
 # of the run folder (VARIANT_eco) whose final report and GDS are then made
 # again (flow/scripts/eco.tcl). A clock stage comes first: registers far
 # from their clock leaf buffer get a buffer of their own, clock gates over
-# the slew bound a larger size, and leaf buffers whose port registers arrive
+# the slew bound a larger size, group roots far from their trunk tap a
+# repeater half way, late groups lose a delay buffer of the tree stage, and
+# leaf buffers whose port registers arrive
 # over ECO_PORT_SKEW ps after their clock's mean a driver higher up the
 # tree. ECO_ROUNDS timing rounds follow, each on the extraction of the
 # stage before, since a stage times its new and changed nets without wires.
@@ -368,6 +370,9 @@ ECO_HOLD_MARGIN ?= 10
 ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 ECO_SLEW_MARGIN ?= 10
 ECO_LEAF_REACH ?= 30
+ECO_GROUP_WIRE ?= 70
+ECO_GROUP_REPEATER ?= BUFx12f_ASAP7_75t_L
+ECO_GROUP_LATE ?= 20
 ECO_PORT_SKEW ?= 30
 ECO_PORT_SKIP ?= scan_en rst_n aresetn
 ECO_WIRE_DELAY ?= 0.6
@@ -399,7 +404,8 @@ define level_eco
 	  $(2) FLOW_VARIANT=$(3)_eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 	    RUN_LOG_NAME_STEM=6_eco_$$round ECO_STAGE=$$stage ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-	    ECO_LEAF_REACH=$(ECO_LEAF_REACH) ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_PORT_SKIP='$(ECO_PORT_SKIP)' \
+	    ECO_LEAF_REACH=$(ECO_LEAF_REACH) ECO_GROUP_WIRE=$(ECO_GROUP_WIRE) ECO_GROUP_REPEATER=$(ECO_GROUP_REPEATER) \
+	    ECO_GROUP_LATE=$(ECO_GROUP_LATE) ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_PORT_SKIP='$(ECO_PORT_SKIP)' \
 	    ECO_WIRE_DELAY=$(ECO_WIRE_DELAY) ECO_SPLIT_DELAY=$(ECO_SPLIT_DELAY) ECO_SPLIT_LENGTH=$(ECO_SPLIT_LENGTH) \
 	    ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER) ECO_SPLIT_SETUP_BUFFER=$(ECO_SPLIT_SETUP_BUFFER) ECO_SPLIT_SHIFT=$(ECO_SPLIT_SHIFT) \
 	    ECO_UNBUFFER_REACH=$(ECO_UNBUFFER_REACH) || exit 1; \
@@ -409,7 +415,7 @@ define level_eco
 endef
 
 ECO_VARIABLES = $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_SLEW_MARGIN) \
-  $(ECO_LEAF_REACH) $(ECO_PORT_SKEW) $(ECO_PORT_SKIP) $(ECO_WIRE_DELAY) $(ECO_SPLIT_DELAY) \
+  $(ECO_LEAF_REACH) $(ECO_GROUP_WIRE) $(ECO_GROUP_REPEATER) $(ECO_GROUP_LATE) $(ECO_PORT_SKEW) $(ECO_PORT_SKIP) $(ECO_WIRE_DELAY) $(ECO_SPLIT_DELAY) \
   $(ECO_SPLIT_LENGTH) $(ECO_SPLIT_BUFFER) $(ECO_SPLIT_SETUP_BUFFER) $(ECO_SPLIT_SHIFT) $(ECO_UNBUFFER_REACH)
 
 $(STAMP_DIR)/tile-eco: $(STAMP_DIR)/tile-flow FORCE

@@ -167,15 +167,32 @@ which is where the block's port budgets count from.
 
 Inside the block, each tile's ``clk`` is driven by a BUFx16f_ASAP7_75t_L
 node of the top's tile trunk, at 16.9 to 24.4 ps rising and 15.9 to 21.8 ps
-falling at SS (read on the build at 66fed31, whose trunk the release build
-repeats). The tile's views are still written
-for the BUFx4 taps that drove the tiles before the trunk, with the
-transition at the pin taken as 38.7 ps rising and 34.0 ps falling at SS,
-26.6 and 24.5 ps at TT and 20.4 and 19.4 ps at FF, and no driving cell, so
-they place the tile's registers a few ps later than the trunk does (5.2 ps
-on the setup arc of ``pass_last`` at SS, trial ``tile-clkT`` in
-``runs/clean_build.rst``). Their clock tree paths are 188.6 to 217.8 ps at
-SS, rising (453cc48, as at 66fed31).
+falling at SS in the release 1.0 build. The tile's views are written for
+that range, widened to 16.0 to 25.0 ps rising and 15.0 to 22.5 ps falling
+at SS (12.0 to 19.0 and 11.5 to 18.0 at TT, 10.0 to 17.0 and 9.5 to 16.0
+at FF), and ``make views-check`` fails if a tile's pin leaves it.
+
+
+Tile timing views
+-----------------
+
+The top's flow and sign-off time the tiles through their Liberty views, so
+each view arc holds the tile's own timing (``runs/tile_views.rst``).
+
+- Setup and hold arcs carry the tile's OCV, late data and an early capture
+  clock for setup and the reverse for hold. Each is the worst over the
+  ``clk`` range above and over data transitions from ideal to the input
+  bound.
+- Clock-to-output arcs are the tile's longest paths at the slowest ``clk``
+  edge, fitted to the tile's own arrival including its wire to the pin.
+  The top derates them like any cell.
+- The shortest path to a tile output is up to 6.1% shorter than the
+  longest at SS. The timer reads one clock-to-output arc a pin, so the
+  top's constraints give the tile an early derate of 0.89, which covers
+  every output at every corner.
+- ``scripts/view_arcs.sh`` holds every arc at SS and FF against the routed
+  tile's timing, at most 1 ps optimistic, at both ends of the ``clk``
+  range and of the data transitions.
 
 
 Resets
@@ -345,20 +362,20 @@ What the views do not give
   with ideal data transitions at its pins. A slow edge from the chip's
   driver adds its own delay, which the chip must time itself.
 - The tile's views bound the transition at each of its data inputs to 40,
-  30 and 25 ps at SS, TT and FF (``max_transition`` on each pin). Their
-  setup and recovery arcs are written at that transition and their hold
-  and removal arcs at an ideal one, so each arc holds for any transition up
-  to the bound, and the top's repair and sign-off hold the top's nets to it.
+  30 and 25 ps at SS, TT and FF (``max_transition`` on each pin). Each arc
+  holds for any transition up to the bound, and the top's repair and
+  sign-off hold the top's nets to it.
 - The tile gives ``scan_in`` an input budget of 600 ps after the clock's
   mean, in place of 350 ps, since the top drives it from its scan port on
   the south edge over a route of up to about 400 um.
 - The views give one insertion delay range per clock pin. Skew between the
   block's registers beyond that range is not modelled, so the chip must not
   rely on it.
-- The tile's setup arcs at SS lack the early derate of the tile's capture
-  clock, so the top's sign-off, which times the tiles by these views, is
-  optimistic on paths into the tiles' inputs by about 15 ps at SS together
-  with the slower ``clk`` edge at which they are written (Open items).
+- Each clock-to-output arc of the top's views is the block's longest path.
+  Its shortest paths are 0.949 to 0.970 of the longest at SS (on the 1.0
+  top), so the chip's hold at its registers behind the block's outputs
+  needs an early derate of at most 0.90 on the block's cell arcs, as the
+  block gives its own tiles.
 
 Open items
 ----------

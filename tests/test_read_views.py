@@ -163,7 +163,10 @@ def test_moved_insertion_fails(tmp_path, level):
     text = path.read_text()
     pattern = r'(timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\(")([0-9.]+)'
     assert re.search(pattern, text), "no max clock tree path in the slow view"
-    path.write_text(re.sub(pattern, lambda match: f"{match.group(1)}{float(match.group(2)) + 20:.5f}", text, count=1))
+    # The midpoint moves by half the shift, which must clear the 6 ps
+    # tolerance from wherever the view stands: the tile's views written at
+    # 79a2433 stand -5.3 ps at SS, so a 20 ps shift left them in bounds.
+    path.write_text(re.sub(pattern, lambda match: f"{match.group(1)}{float(match.group(2)) + 40:.5f}", text, count=1))
     status, output = run(folder, level)
     assert status == 1, output
     assert re.search(rf"VIEWS FAIL {level}: a?clk at slow: the view's insertion [0-9.]+ ps is [0-9.]+ ps from", output)

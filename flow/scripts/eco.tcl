@@ -77,7 +77,11 @@ set block [ord::get_db_block]
 # and their far clock pins see up to 190 ps of slew at TT on the routed
 # wires (run final). Registers more than ECO_LEAF_REACH um from their leaf
 # buffer are gathered in groups of at most that diameter, and each group
-# gets a clock buffer of its own at its centre, driven from the same leaf.
+# gets a clock buffer of its own at its centre. That buffer hangs on the net
+# that drives the leaf buffer, so that it stands in for the leaf's stage
+# instead of following it. Driven from the leaf itself, in make signoff at
+# 453cc48, such groups arrived 35 to 57 ps after the registers' mean at SS
+# and set the longest clock tree path of the top's views.
 proc far_clock_groups {} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set reach [expr {$::env(ECO_LEAF_REACH) * $dbu}]
@@ -111,6 +115,11 @@ proc far_clock_groups {} {
 }
 
 proc split_clock_group {net group index} {
+  set leaf_input [input_iterm [[$net getFirstOutput] getInst]]
+  if {$leaf_input eq "NULL" || [$leaf_input getNet] eq "NULL"} {
+    utl::error FLW 997 "ECO: the leaf buffer of [$net getName] has no driven input."
+  }
+  set parent [$leaf_input getNet]
   set xs {}
   set ys {}
   foreach sink $group {
@@ -126,9 +135,10 @@ proc split_clock_group {net group index} {
   set leaf [odb::dbNet_create [ord::get_db_block] eco_clock_net_$index]
   $leaf setSigType CLOCK
   foreach pin [$buffer getITerms] {
-    if {[$pin isInputSignal]} { $pin connect $net }
+    if {[$pin isInputSignal]} { $pin connect $parent }
     if {[$pin isOutputSignal]} { $pin connect $leaf }
   }
+  lappend ::eco_net_names [$parent getName]
   foreach sink $group {
     set iterm [lindex $sink 0]
     $iterm disconnect
@@ -611,16 +621,20 @@ proc split_point {dx dy lx ly} {
   return {}
 }
 
-proc long_wire_plans {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+proc read_macro_boxes {} {
   set ::macro_boxes {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
       lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+}
+
+proc long_wire_plans {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  read_macro_boxes
   # Setup: the data pins of the failing paths, read as names first.
   set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $::env(ECO_SETUP_MARGIN) -sort_by_slack]
@@ -788,6 +802,137 @@ proc local_setup_buffers {} {
   return $plans
 }
 
+# LONG GROUP WIRES
+# A register group's root hangs on its band's trunk tap, and the groups east
+# of the tiles lie 80 to 126 um from it. Such a wire took 32 to 57 ps at SS
+# and as much at FF, where the cells beside it take 60% of their SS delay,
+# so these groups arrived up to 32 ps after the registers' mean at FF
+# against 11 ps at SS, and set the longest clock tree path of the top's
+# views at TT and FF (make signoff at 453cc48). A group root farther than
+# ECO_GROUP_WIRE um from its driver gets a repeater, ECO_GROUP_REPEATER, half
+# way, which halves the wire and puts a cell's delay in place of the rest.
+proc long_group_wires {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set plans {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_group_* [$inst getName]]} continue
+    set input [input_iterm $inst]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set length [distance_um [$driver getInst] $inst]
+    if {$length <= $::env(ECO_GROUP_WIRE)} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    lassign [$inst getLocation] rx ry
+    set point [split_point $dx $dy $rx $ry]
+    if {![llength $point]} {
+      utl::warn FLW 998 [format "ECO: no place for a repeater between %s and %s (%.1f um)." \
+        [[$driver getInst] getName] [$inst getName] $length]
+      continue
+    }
+    lappend plans [list $inst $point $length]
+  }
+  return $plans
+}
+
+proc repeat_group_wire {inst point index} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set input [input_iterm $inst]
+  set tap_net [$input getNet]
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_GROUP_REPEATER)] eco_group_$index]
+  lassign $point x y
+  $repeater setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $repeater setPlacementStatus PLACED
+  set net [odb::dbNet_create $block eco_group_net_$index]
+  $net setSigType CLOCK
+  foreach pin [$repeater getITerms] {
+    if {[$pin isInputSignal]} { $pin connect $tap_net }
+    if {[$pin isOutputSignal]} { $pin connect $net }
+  }
+  $input disconnect
+  $input connect $net
+  lappend ::eco_net_names [$tap_net getName]
+}
+
+# LATE REGISTER GROUPS
+# The tree stage balances the register groups on estimated wires, and
+# routed they spread out again: in the trial of the views at 79a2433 the
+# group means lay from 25 ps before to 37 ps after the clk registers' mean
+# at SS once the clock stage's other edits were in, and the latest, the
+# result unit's entry groups, set the longest clock tree path of the top's
+# views at every corner. A delay buffer that the tree stage put above a
+# group (group_delay_*, gate_delay_*) is taken out, latest registers first,
+# where some register below it arrives more than ECO_GROUP_LATE ps after the
+# mean and none below it would then arrive more than that before it.
+# Registers behind a far group's new buffer are left out, since that buffer
+# moves them.
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc late_group_delays {clock far_groups} {
+  set skipped {}
+  foreach entry $far_groups {
+    foreach sink [lindex $entry 1] { dict set skipped [[[lindex $sink 0] getInst] getName] 1 }
+  }
+  set mean [register_mean $clock]
+  set offsets {}
+  set below {}
+  set delays {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {![is_register_master [$inst getMaster]] || [dict exists $skipped [$inst getName]]} continue
+    set register [$inst getName]
+    dict set offsets $register [expr {[get_property $pin arrival_max_rise] - $mean}]
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      if {[regexp {^(group|gate)_delay_} [$cell getName]]} {
+        dict lappend below [$cell getName] $register
+        if {![dict exists $delays [$cell getName]]} {
+          set input [clock_input $cell]
+          set in_arrival [get_property [get_pins [$cell getName]/[[$input getMTerm] getName]] arrival_max_rise]
+          dict set delays [$cell getName] [expr {[output_arrival $cell] - $in_arrival}]
+        }
+      }
+      set input [clock_input $cell]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+  }
+  set bound $::env(ECO_GROUP_LATE)
+  set plans {}
+  while {1} {
+    set best ""
+    set best_late $bound
+    dict for {name registers} $below {
+      set late [tcl::mathfunc::max {*}[lmap register $registers { dict get $offsets $register }]]
+      set early [tcl::mathfunc::min {*}[lmap register $registers { dict get $offsets $register }]]
+      if {$late > $best_late && $early - [dict get $delays $name] >= -$bound} {
+        set best $name
+        set best_late $late
+      }
+    }
+    if {$best eq ""} break
+    set delay [dict get $delays $best]
+    foreach register [dict get $below $best] {
+      dict set offsets $register [expr {[dict get $offsets $register] - $delay}]
+    }
+    lappend plans [list [[ord::get_db_block] findInst $best] $delay $best_late [llength [dict get $below $best]]]
+    dict unset below $best
+  }
+  return $plans
+}
+
 # STAGES
 # ECO_STAGE = clock edits the clock tree alone: far register groups, weak
 # clock gates and late port-register leaves. Its new wires are extracted
@@ -811,7 +956,13 @@ if {$stage eq "clock"} {
   utl::info FLW 976 "ECO: [llength $leaf_plans] clock leaves to be driven from higher up."
   set tap_plans [late_macro_taps]
   utl::info FLW 982 "ECO: [llength $tap_plans] tap delay buffers to be removed."
-  set act [expr {[llength $far_groups] || [llength $weak_gates] || [llength $leaf_plans] || [llength $tap_plans]}]
+  read_macro_boxes
+  set group_plans [long_group_wires]
+  utl::info FLW 999 "ECO: [llength $group_plans] group roots farther than $::env(ECO_GROUP_WIRE) um from their driver."
+  set late_plans [late_group_delays $::env(CTS_TRUNK_CLOCK) $far_groups]
+  utl::info FLW 905 "ECO: [llength $late_plans] group delay buffers to be removed."
+  set act [expr {[llength $far_groups] || [llength $weak_gates] || [llength $leaf_plans] || [llength $tap_plans]
+    || [llength $group_plans] || [llength $late_plans]}]
 } elseif {$stage eq "timing"} {
   # The clock stage's results on its extracted wires, for the log only.
   late_port_leaves
@@ -854,6 +1005,13 @@ if {$act} {
       split_clock_group $net $group [incr index]
     }
     utl::info FLW 966 "ECO: $index clock buffers added at far register groups."
+    set index 0
+    foreach plan $group_plans {
+      lassign $plan inst point length
+      repeat_group_wire $inst $point [incr index]
+      utl::info FLW 904 [format "ECO: repeater eco_group_%d at (%.1f, %.1f) um before %s, %.1f um from its driver." \
+        $index {*}$point [$inst getName] $length]
+    }
     foreach entry $weak_gates {
       lassign $entry inst slew
       lassign [size_up_gate $inst] master new_slew
@@ -874,6 +1032,15 @@ if {$act} {
       lappend ::eco_net_names $kept_net
       utl::info FLW 984 [format "ECO: %s removed (%.1f ps) from the clock of %s, which arrived %+.1f ps from the median of its like." \
         $name $delay $pin_name $late]
+    }
+    foreach plan $late_plans {
+      lassign $plan buffer delay late count
+      set name [$buffer getName]
+      set kept_net [bypass_buffer $buffer]
+      if {$kept_net eq ""} { utl::error FLW 906 "ECO: the group delay buffer $name drives a port." }
+      lappend ::eco_net_names $kept_net
+      utl::info FLW 907 [format "ECO: %s removed (%.1f ps) above %d registers, the latest %+.1f ps from the mean." \
+        $name $delay $count $late]
     }
   } else {
     set splits [split_long_wires $split_plans]
