@@ -89,6 +89,15 @@ same build).
 Open items
 ----------
 
+These are the open items of release 1.0. Since then the tile's views are
+written with the tile's OCV across the `clk` range that the top delivers
+and checked arc by arc (`scripts/view_arcs.sh` in `make views-check`). A
+trial of that commit on the 1.0 tile ended with both levels SIGNOFF PASS
+and flat timing at SS passing (+10.0 ps), but with one tile's `clk`
+outside the views' range, the top's FF view inverted and the top's `clk`
+insertion still +9.1 ps at SS (`runs/tile_views.rst`). No clean build of
+it has been made, so the figures below remain those of the release.
+
 - Flat timing at SS misses by 5.7 ps (TNS -12.9 ps) on three paths from
   the top's operand registers of tile 4's band into tile 7's input
   registers (`pass_first`, an operand clock gate's enable, `pass_last`),
