@@ -213,3 +213,10 @@ stage's delay buffers above groups more than 20 ps late (``ECO_GROUP_LATE``):
 in by 9.6 ps, but the result unit's other entry groups, with no delay
 buffer to remove, then set the longest path, 33 ps after the mean. Neither
 attempt reached 6 ps.
+
+Landing checks
+--------------
+
+``.ci/run`` (``CHECK_CORES=12``, empty HOME, fresh clone of bc67544)
+passed 10 of 10, among them the 22 cases of ``tests/test_view_arcs.py``
+in ``model_and_own_checks``.
