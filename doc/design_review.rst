@@ -147,8 +147,8 @@ the interface specification. No requirement was eased.
        stall can move a read past a fill of the same word.
      - minor
      - The interface specification says that a beat carries the neighbouring
-       bits and that a fill is unordered against a read of the same word,
-       except on the same edge, where the read returns the old word.
+       bits, and gives the outcome of a fill against a read of the same word
+       from the edges of the write and the read.
      - tb/mlp_top_tb.sv, run ``fill`` (a fill of the word swept around every
        read of a pass, same edge included).
    * - R14

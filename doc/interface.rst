@@ -443,9 +443,11 @@ job registers, checks that ``BUSY`` is 0 and writes 1 to ``START``.
 - The read address of the first step is registered on the third ``clk`` edge
   after the ``START`` handshake (edge X+3 in the timing table below), or on the
   first later edge that is not frozen. Each later step follows on the next
-  moving edge (an edge at which the pipeline is not frozen). The last step of
-  a pass, however, is registered no sooner than the fourth moving edge after
-  the last step of the previous pass, of this job or of the one before.
+  moving edge (an edge at which the pipeline is not frozen). An edge at which
+  a stall acts is not a moving edge, even while the block is idle or a flush
+  acts on the same edge. The last step of a pass, however, is registered no
+  sooner than the fourth moving edge after the last step of the previous
+  pass, of this job or of the one before.
 - The arithmetic is that of the plan (section "Arithmetic").
 
 Tile t takes bits 24M(t+1)-1:24Mt of the weight word (the weight SRAMs
@@ -499,8 +501,8 @@ SRAMs. A half that names no SRAM is dropped.
      - SRAM 14
      - dropped
 
-- Every beat taken for a bank advances its pointer by 1, from 127 to 0, even
-  when both halves are dropped.
+- Every beat taken for a bank at edge n advances its pointer by 1 at edge
+  n+1, from 127 to 0, even when both halves are dropped.
 - A beat rewrites whole 64-bit words, so it must carry the neighbouring
   operand bits that share those words.
 - A beat taken at edge n is written into its SRAMs at edge n+2.
@@ -541,15 +543,15 @@ beats of 128 bits.
 
 A readout is the signed 64-bit value of the plan's rounding rule. The readouts
 of the pass whose last step had its read address registered at edge a are
-written into the result FIFO at edge a+13. When the FIFO was empty, beat 0 is
-presented from edge a+14. The FIFO holds two packets. A write at edge w that
-fills it freezes the pipeline from edge w+4, as a ``stall`` sampled at w+1
-would. The pipeline moves again from the fourth edge after the edge that
-loads the last beat of the oldest packet into the output register. No packet
-is lost or repeated for any pattern of ``result_ready``. With ``result_ready``
-high and passes of four steps or more, packets leave as fast as they arrive
-and the pipeline never freezes. ``result_data`` is undefined until the first
-beat after reset.
+written into the result FIFO at edge a+13. Beat 0 is presented from edge a+14,
+or from the edge that takes the last beat of the packet before it, whichever
+is later. The FIFO holds two packets. A write at edge w that fills it freezes
+the pipeline from edge w+4, as a ``stall`` sampled at w+1 would. The pipeline
+moves again from the fourth edge after the edge that loads the last beat of
+the oldest packet into the output register. No packet is lost or repeated for
+any pattern of ``result_ready``. With ``result_ready`` high and passes of four
+steps or more, packets leave as fast as they arrive and the pipeline never
+freezes. ``result_data`` is undefined until the first beat after reset.
 
 
 Stall and flush
@@ -564,7 +566,8 @@ Stall and flush
   Readouts written into the FIFO up to edge n+2 are sent, and a packet being
   sent completes. ``BUSY`` falls at edge n+4, so a read sampled from n+5
   returns 0.
-- Both have no effect while the block is idle.
+- Both have no effect while the block is idle, except on the pass spacing
+  (section "Jobs").
 
 
 Register map
@@ -685,9 +688,11 @@ the first ``aclk`` edge at which it is idle and samples both valids high, it
 raises ``s_axi_awready`` and ``s_axi_wready`` together, and the handshake
 takes place on the next ``aclk`` edge, which lowers them again.
 ``s_axi_arready`` behaves alike for a read. A manager must hold
-each valid until its ready, as AXI requires. When a write and a read are both
-pending at an idle slave, the write goes first. The slave raises no ready while
-the core is in reset (section "Resets").
+each valid until its ready, as AXI requires. The slave is idle from the
+``aclk`` edge after a response handshake. When a write and a read are both
+pending at an idle slave, the write goes first. A write is pending when both
+``s_axi_awvalid`` and ``s_axi_wvalid`` are high. The slave raises no ready
+while the core is in reset (section "Resets").
 
 X below is the ``aclk`` edge of the AW and W handshake, Y that of the AR
 handshake, both counted in ``clk`` edges.
@@ -730,12 +735,12 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - A fill write and a job read of the same SRAM word on the same edge (the
-       beat taken at edge n, the step's read address registered at edge n)
-     - The read returns the old word.
-   * - A fill write and a job read of the same word at any other time
-     - Unordered. A freeze can move the read past the write, so the read may
-       return either word.
+   * - A fill beat taken at edge n and a job read of the same word whose read
+       address is registered at edge a
+     - The beat is written at n+2 and the SRAM is read on the second moving
+       edge after a. The read returns the new word if the write is on an
+       earlier edge than the read, and the old word otherwise. A beat taken
+       before a is always seen.
    * - A ``FILL_POINTER[b]`` write (handshake at X) and a beat for bank b
        taken at edge X+2
      - The beat is written at the old pointer, and the pointer then holds the
@@ -769,7 +774,8 @@ Where requests meet
    * - ``BIAS_HIGH[t]`` written without a new ``BIAS_LOW[t]``
      - The staged low half (0 after reset) is committed again.
    * - A write and a read pending together at an idle slave
-     - The write goes first.
+     - The write goes first. A write is pending when both ``s_axi_awvalid``
+       and ``s_axi_wvalid`` are high.
    * - Core reset in the middle of a packet
      - The packet is cut after the last beat taken up to edge F+2 (section
        "Resets"). The consumer restarts its framing with ``rst_n``, and the

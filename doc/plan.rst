@@ -160,11 +160,12 @@ that loop.
 
 The pass markers travel with the operands, so clear, load and readout need no
 bubble. A pass is one full run of loop levels 0 to ``ACC_LEVEL``. The
-generator issues the last step of a pass no sooner than four edges after the
-last step of the previous pass and inserts idle cycles in front of it when a
-pass has fewer than four steps. Passes of four steps or more therefore run
-with one step per cycle, and the block gives 24M int8 MACs per cycle (96 at
-M = 4, 72 at M = 3) while ``stall`` is low and ``result_ready`` is high.
+generator issues the last step of a pass no sooner than the fourth moving edge
+after the last step of the previous pass and inserts idle cycles in front of
+it when a pass has fewer than four steps. Passes of four steps or more
+therefore run with one step per cycle, and the block gives 24M int8 MACs per
+cycle (96 at M = 4, 72 at M = 3) while ``stall`` is low and ``result_ready``
+is high.
 
 
 Arithmetic

@@ -26,7 +26,10 @@ Release 1.0 is `make signoff` at 453cc48, run in a fresh clone with an
 empty build folder (`runs/clean_build.rst`, section "Release build,
 453cc48"). Both levels ended SIGNOFF PASS: the tile with 26 checks (setup
 +12.8 ps at SS, hold +10.7 ps at FF, 7.95 mW) and the top with 29
-checks (setup +10.0 ps at SS, hold +10.2 ps at FF, 133.6 mW).
+checks (setup +10.0 ps at SS, hold +10.2 ps at FF, 133.6 mW (est.)).
+The top's power and static drop are estimates: they rest on the SRAM
+macro's typical-only model and on 2 mW assumed for each of the fifteen
+SRAMs, 30 mW of the 133.6 mW (`doc/integration.rst`).
 The top's ECO split every long wire that it planned to split, 17 in all,
 and left no slew miss; the worst tile pin reads 37.45 ps against the
 views' 40 ps at SS.
@@ -64,7 +67,7 @@ surviving mutant, run on the same RTL outside the build.
 | Die area, tile | at most 4,550 um2 | 4,501.4 um2 (124.4 x 36.2 um) | whole tile run |
 | Die area, top | at most 87,000 um2 | 86,237.8 um2 (187.0 x 461.2 um) | whole top run |
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS: 26 checks, setup +12.8 ps at SS, hold +10.7 ps at FF, 7.95 mW, IR drop 0.46% | whole run of `tile-main4_recovered` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS: 29 checks, setup +10.0 ps at SS, hold +10.2 ps at FF, 133.6 mW, IR drop 1.47% | whole run of `top-final_eco_recovered` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS: 29 checks, setup +10.0 ps at SS, hold +10.2 ps at FF, 133.6 mW (est.), IR drop 1.47% (est.) | whole run of `top-final_eco_recovered` |
 | Clock slew at TT, top | at most 60 ps | 39.1 ps | whole top run |
 | Port skew, top | at most 44.45 ps | 22.7 ps | whole top run |
 | Tile data pins, top | at most 40, 30 and 25 ps at SS, TT and FF | 0 pins over; worst 37.45 ps at SS (`g_tile[6]` `activation[80]`), 26.73 ps at TT and 22.50 ps at FF | whole top run, electrical |
@@ -149,7 +152,7 @@ an empty folder, every stage made in that run: started 22:25:19, ended
 - Setup at SS: tile +12.8 ps, top +10.0 ps (453cc48).
 - Hold at FF: tile +10.7 ps, top +10.2 ps (453cc48).
 - Die area: tile 4,501.4 um2 of 4,550; top 86,237.8 um2 of 87,000 (453cc48).
-- Power: tile 7.95 mW, top 133.6 mW with its eight tiles (453cc48).
+- Power: tile 7.95 mW, top 133.6 mW (est.) with its eight tiles (453cc48).
 - Clock slew at TT 39.1 ps of 60; port skew 22.7 ps of 44.45 (453cc48).
 - Vt mix after recovery: tile SLVT 5.4%, RVT 76.1%; top SLVT 1.4%, RVT 78.6% (453cc48).
 - Bench, coverage and mutants: top 16 of 16, 100%, 30 of 30 and 20 of 20; tile 11 of 11, 100%, 29 of 30 and 20 of 20 (453cc48).
